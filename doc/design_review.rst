@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by working concrete cases through
+it. A second round on the plan and the requirements added S1 to S3. Each row gives the failing case, its
+severity, the fix now in the specification or the reason for none, and the test or run that covers it.
+Bench runs are named by their ``+test`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The kit's SRAM models OR each write into the old word, so line 48 reads line 0 OR line 48 and the
+       first write of every word stays unknown.
+     - serious
+     - Own overwrite models for both macros (``tb/models``), used for RTL and netlists.
+     - ``stress``: strips of 96 lines and more, so every line-buffer word is rewritten, bit-exact.
+   * - R2
+     - With ten vectors a block row, a block of the neighbouring strip that moves 10 pixels never reaches the
+       strip's edge cells, and every strip boundary shows a seam.
+     - serious
+     - Twelve vectors a block row (32 pixels beyond each side); cells outside the band's 20 columns are
+       dropped. The reference model works frame-wide.
+     - ``vectors``: 16-pixel motion across strip boundaries in both directions, several strips.
+   * - R3
+     - A source that sends a block row's vectors after its 16 frame lines deadlocks the two streams.
+     - moderate
+     - The streams are independent, and ``interface.rst`` states the interleave that a single-queue source
+       must keep.
+     - ``interleave``: both ends of the stated range, single-queue driver.
+   * - R4
+     - "Source lines y-16 to y+17 are filled" is never true for the first and last 16 lines of a strip.
+     - moderate
+     - Every readiness range is clipped to the frame.
+     - Every run starts and ends strips; ``edges`` runs H = 32 and H = 256.
+   * - R5
+     - A core reset in mid-frame loses the frame position, and later strips get wrong edge replication.
+     - moderate
+     - ``tuser[1]`` marks a frame start on all streams; after a core reset the block discards input up to
+       the next frame start; the configuration is taken at frame start only.
+     - ``reset_core``, ``reset_cfg``: each reset alone in mid-traffic, bit-exact output on the next frame.
+   * - R6
+     - A unit whose clock gate is closed when the core reset arrives keeps its counters.
+     - moderate
+     - The domain's reset is ORed into every functional gate enable; the minimum reset length covers the
+       gate.
+     - ``reset_idle``: reset with every unit idle and gated; the four-state reset simulation.
+   * - R7
+     - Eight balanced chains cannot also keep the clock domains apart.
+     - moderate
+     - Eight chains on ``clk`` and one on ``cfg_clk`` (``scan_in[8:0]``, ``scan_out[8:0]``).
+     - Floorplan and scan check in CI; scan shift simulation after stitching.
+   * - R8
+     - About 1,170 SRAM inputs miss hold at FF by 26 to 38 ps.
+     - moderate
+     - The SRAM clock pins lead the flops that drive them by about 40 ps.
+     - Hold at the fast corner in the full sign-off run; hold buffers at macro pins in the run record.
+   * - R9
+     - The track report's region left out crossbar stage 1, where the 960 read bits land.
+     - moderate
+     - The crossbar region is the union of the elbow and both stage-1 areas, defined by name.
+     - Track report by layer on the routed block.
+   * - R10
+     - 16 + 20 + 4 turnaround cycles plus a 9-cycle tail gives 40.035 cycles a line on a 256-line strip.
+     - moderate
+     - At most 2 turnaround cycles a line (38, or 44 with 6 lanes).
+     - ``workload``: ``FIGURE cycles_per_line``.
+   * - R11
+     - M6 and M8 are both horizontal, so the lower grid reaches M8 only where straps happen to cross.
+     - moderate
+     - Sparse M7 straps join M6 to M8.
+     - Grid check of ``signoff run --early`` in CI; IR drop of the full run.
+   * - S1
+     - Vectors run ahead of pixels, so the vector stream can accept the first beat of frame N+1 while frame N
+       still arrives. A core reset then pairs every later frame with the next frame's vectors.
+     - serious
+     - Each stream's frame-first beat is held at its port until both streams hold one and the block is
+       idle; both are accepted in the same cycle.
+     - ``reset_core``: a core reset in each cycle around a frame boundary with vectors ahead.
+   * - S2
+     - A core reset clears the held status word while ``cfg_clk`` captures it, so software can read a value
+       that never existed.
+     - moderate
+     - The held data of both crossings is never reset and is loaded only for a new transfer; only the
+       handshake control is reset, and the minimum reset length lets the old request drain.
+     - ``reset_core``: resets swept over the cycles of a status transfer, with STATUS reads checked.
+   * - S3
+     - It was undefined whether splats above or below the frame count as hole-fill neighbours; the two
+       readings differ by 16 source lines at the frame's top and bottom.
+     - moderate
+     - Off-frame rows and columns within the band are splatted and count as neighbours; only the
+       interpolator clamps the cell index to the frame.
+     - ``vectors``: the top block row moves up by 16 pixels while the others move down, and the mirror case.

@@ -1,0 +1,229 @@
+Fuyang-FXE plan
+===============
+
+Fuyang-FXE is hardened as one flat ASAP7 block ``fxe`` at 1.125 GHz (889 ps at SS, 0.63 V, 100 C), with
+eight line-buffer SRAMs, two grid SRAMs and about 50,000 standard cells, in an L-shaped outline whose
+northeast quarter belongs to the compositor. What the ports do is specified in ``interface.rst``. This note
+is the implementation: units, memories, pipelines, clocks, floorplan and the sizes and margins behind them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``fxe_frame_in``
+     - takes frame beats, writes two line-buffer words a beat
+   * - ``fxe_vec_in``
+     - takes vector beats, drops off-frame blocks, computes the displacement
+   * - ``fxe_splat``
+     - covered cells, depth test with bypass, grid writes, one cell a cycle
+   * - ``fxe_holefill``
+     - fills empty cells of a final grid row
+   * - ``fxe_vinterp``
+     - row cache of 2 x 18 cells, ``LANES`` bilinear vectors a cycle
+   * - ``fxe_gather``
+     - tap and window arithmetic, line-buffer read addresses, crossbar in two stages
+   * - ``fxe_lane``
+     - one bilinear RGB filter (``LANES`` copies)
+   * - ``fxe_pix_out``
+     - packs pixels into beats, output FIFO, issue credit
+   * - ``fxe_seq``
+     - frame and strip control, line and grid-row readiness, line-buffer port schedule
+   * - ``fxe_regs``
+     - register file on ``cfg_clk``
+   * - ``fxe_cdc``
+     - configuration snapshot and status return, request/acknowledge with held data
+   * - wrappers
+     - ``fxe_lb_ram`` (fakeram_256x128), ``fxe_grid_ram`` (fakeregfile_128x64), ``fxe_clock_gate``
+       (ICGx1 with test enable), ``fxe_sync`` (two flops), ``fxe_reset_sync``
+
+The data flow::
+
+   frame_* -> frame_in -> line buffer (8 x 256x128) -> gather -> LANES lanes -> pix_out -> pix_*
+   vec_*   -> vec_in -> splat <-> grid band (2 x 128x64) -> holefill -> vinterp --> gather
+   reg_*   -> regs (cfg_clk) -> cdc -> seq (clk), status back through cdc
+
+Memories
+--------
+
+Line buffer. Each of the eight fakeram_256x128 words holds four pixels (bits 119:0, pixel 0 in 29:0, bits
+127:120 zero). Buffer column ``xb = x - (128 s - 16)`` runs 0 to 159, and word column ``c = xb / 4`` 0 to 39.
+Line ``y`` of the strip is stored at::
+
+   bank    = (c mod 4) + 4 (y mod 2)
+   address = ((y / 2) mod 24) * 10 + c / 4
+
+so the buffer holds a window of 48 lines, and 240 of the 256 words are used. A window of 2 lines by 16
+pixels at a 4-pixel boundary reads exactly one word from each bank. A frame beat ``b`` (8 pixels) writes
+word columns ``2b`` and ``2b + 1``, two banks of one line parity, at the same address. Each strip starts
+again at line 0, because strips are processed one after another.
+
+Grid band. Two fakeregfile_128x64 (one read and one write port each), one per grid-row parity. Each holds 4
+rows of 20 cells, so the band is 8 grid rows (64 lines). Strip column ``k`` (0 to 19) is global cell column
+``16 s - 2 + k``, and grid row ``j`` (``-2`` to ``H/8 + 1``) sits in macro ``j mod 2`` at address
+``((j / 2) mod 4) * 20 + k``. Word: ``vx`` 15:0, ``vy`` 31:16, depth 47:32, bit 48 splatted, bit 49
+hole-filled, 63:50 zero. A row is cleared (20 writes of 0) before it is reused.
+
+Both macros get our own simulation models (``tb/models``), used for RTL and netlists alike, because the
+kit's models OR each write into the old word and the register file's has the wrong ports. In our models a
+write overwrites, and a read in the same cycle as a write to the same word returns the old word. A
+line-buffer read with ``ce_in`` low leaves ``rd_out`` unknown, as in the kit's model.
+
+Both macros have typical-only Liberty, so they are timed with a 10% derate on top of the 5% OCV (218 ps
+clock-to-output becomes about 250 ps). Figures that rest on these views are estimates.
+
+Pipelines
+---------
+
+Gather. Edge 0 is the read-address register. The tap arithmetic, frame clamp and window origin run in the
+stage before it, which is outside the bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 0
+     - read address register (8 addresses, one read enable)
+   * - 1
+     - SRAM read, data about 250 ps after the edge
+   * - 2
+     - read data captured beside its macro group
+   * - 3
+     - crossbar stage 1: each lane's 2-pixel tap pair from the 16 pixels of each line
+   * - 4
+     - crossbar stage 2: lines to top and bottom taps, row clamp, weights
+   * - 5
+     - products and first sums
+   * - 6
+     - final sum, round, pack
+   * - 7
+     - output pixel register (FIFO write in ``fxe_pix_out``)
+
+The fill scheduler counts on this bound: a line's slot may be written in the cycle after the last read of
+the slot has passed edge 0, because a read captures its data at edge 1. A testbench assertion checks the
+7-cycle bound on every issue.
+
+Depth test. The splat pipeline reads a cell, compares in one cycle from the grid SRAM's read data, and
+writes at the next edge. The register file returns the old word when a cell is read in the cycle of its
+write, so every write that has not yet reached the array before the read's edge is compared through a
+bypass: the pending write wins over the read data when the addresses match. A testbench assertion checks
+back-to-back splats of one cell.
+
+Sequencing
+----------
+
+Per strip line with 8 lanes: 16 gather cycles, 20 fill cycles and at most 2 turnaround cycles on the
+single-port line buffer, 38 in all (6 lanes: 22 + 20 + 2 = 44, against that grade's 46). Splat (at most 12
+blocks of 9 cells per 16 lines), hole fill and row-cache loads share the grid macros and run beside it.
+
+Readiness of output line ``y``:
+
+- source lines ``y - 16`` to ``y + 17`` are filled, clipped to ``0 .. H-1``;
+- grid rows ``r = (2y - 7) >> 4`` and ``r + 1``, clipped to ``0 .. H/8 - 1``, are hole-filled and in the row
+  cache;
+- a grid row ``j`` is final once block row ``floor(j / 2) + 1`` (clipped to the frame) is splatted, and is
+  hole-filled once rows ``j - 1`` to ``j + 1`` are final.
+
+Line slots. Line ``L`` may be written when output line ``L - 32`` is done (its slot last held line
+``L - 48``, which no later output line reads).
+
+Grid rows. Block row ``b`` writes rows ``2b - 2`` to ``2b + 3``. A band row is free once its row has been
+loaded into the row cache and is no longer a hole-fill neighbour, and it is cleared before reuse. With the
+row cache holding the two rows in use, the 8-row band covers the interleave that ``interface.rst`` states.
+
+Strips run one after another: the next strip's fill and splat start when the current strip's last gather
+has passed edge 0 and its grid rows are released. The cost is a start-up of about 360 cycles a strip,
+under 0.3% on a 3,840-line strip. The throughput figure is per strip.
+
+Clocks, resets and test
+-----------------------
+
+- ``clk`` has one tree with clock gates per unit (splat, hole fill, interpolator, crossbar and lanes,
+  output). Each gate is an ICGx1 behind ``fxe_clock_gate``, with its test enable from ``scan_en`` or
+  ``scan_mode``. The domain's reset is ORed into every functional enable, so gated units see the reset.
+- The SRAM clock pins are clocked about 40 ps ahead of the flops that drive them, because the macros need
+  50 ps of hold (55 ps derated) and a flop's clock-to-output at FF is 25 to 32 ps.
+- ``cfg_clk`` has its own tree. Only ``fxe_cdc`` and the reset synchronizers cross domains.
+- Each reset enters through ``fxe_reset_sync`` (two flops) and is synchronous from there.
+- Full scan in 8 balanced chains on ``clk`` and one on ``cfg_clk``, stitched in the layout. Chains never mix
+  domains and never end on a synchronizer's first stage. In ``shift`` both clocks run at 100 MHz with
+  ``scan_en = scan_mode = 1``.
+
+Internal interfaces
+-------------------
+
+All modules take ``clk`` and the synchronized active-low reset ``rst_n`` of their domain. ``LANES`` is a
+parameter of ``fxe`` (6 to 8, default 8) passed down. Signed vectors inside the core are 10 bits (-256 to
+256).
+
+``fxe_gather`` and ``fxe_pix_out`` with the rest of the core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir (at gather)
+     - meaning
+   * - ``issue_valid``
+     - in
+     - one group this cycle
+   * - ``issue_x[6:0]``
+     - in
+     - strip-relative pixel of lane 0 (a multiple of ``LANES``)
+   * - ``issue_y[11:0]``
+     - in
+     - output line
+   * - ``issue_vx``, ``issue_vy`` (``LANES`` x 10, signed)
+     - in
+     - each lane's interpolated vector
+   * - ``issue_strip_first``, ``issue_frame_first``
+     - in
+     - the group opens a strip, a frame
+   * - ``frame_height[11:0]``, ``strip_first``, ``strip_last``
+     - in
+     - frame clamp (static during a strip)
+   * - ``lb_read``, ``lb_read_addr`` (8 x 8)
+     - out
+     - edge-0 registers: read all eight banks
+   * - ``lb_read_data`` (8 x 128)
+     - in
+     - macro outputs, one edge after the read
+   * - ``result_valid``, ``result_x``, ``result_pixels`` (``LANES`` x 30), flags
+     - out (to pix_out)
+     - registered at edge 6, written into the FIFO at edge 7
+   * - ``issue_room``
+     - from pix_out
+     - the FIFO has room for every group in flight plus one
+
+``fxe_frame_in`` drives ``lb_write`` (8 enables), ``lb_write_addr`` and ``lb_write_data`` from registers.
+``fxe_seq`` never grants a fill write in a cycle with ``lb_read``. Per bank the top combines them:
+``ce = lb_read | lb_write[k]``, ``we = lb_write[k]``, and the address from the writer when it writes.
+
+Floorplan
+---------
+
+The bounding rectangle is ``W x H`` and the northeast quarter belongs to the compositor, so the core is the
+other three quarters. The outline follows from the first synthesis::
+
+   core area over the L = (standard-cell area + 11,798 um2 of macros) / 0.46
+   W = H = sqrt(4/3 x core area over the L)
+
+- Elbow (southwest quarter, near the inner corner): crossbar stage 2, the lanes and the output FIFO, with
+  the pixel pins on both notch edges beside it.
+- Northwest arm: line-buffer banks 0 to 3 (even lines), standing, in two facing pairs with pin channels,
+  read data toward the elbow (R0 and MY). Crossbar stage 1 for even lines below them.
+- Southeast arm: banks 4 to 7 (odd lines), standing, in two facing pairs, read data toward the elbow (MX and
+  R180). Crossbar stage 1 for odd lines west of them.
+- Southwest quarter, west part: stream inputs on the west edge, splat, both grid macros side by side, hole
+  filler, interpolator. The register block and synchronizers sit by the south-edge pins.
+- The crossbar region of the track report is the union of the elbow and both stage-1 areas, and is defined
+  by name in the floorplan script.
+- Macros are never rotated by 90 degrees, because their pins are on M4 on one vertical edge. Halos and
+  channels keep cell rows at least 14 um wide or block them.
+- Signals on M1 to M7. Power grid: M1 and M2 rails, M5 and M6 straps, sparse M7 straps joining M6 to M8
+  (both horizontal), M8 and M9 wide straps carrying power only, a macro grid over each SRAM.
+- LVT throughout, SLVT only where a path needs it, at most 28% of cells.

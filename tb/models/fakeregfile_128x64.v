@@ -1,0 +1,27 @@
+// Overwrite model of the kit's fakeregfile_128x64, with the macro's pin names.
+module fakeregfile_128x64 (
+    output reg [63:0] rdata_out,
+    input      [63:0] wdata_in,
+    input      [6:0]  raddr_in,
+    input      [6:0]  waddr_in,
+    input      [63:0] wmask_in,
+    input             wen_in,
+    input             ren_in,
+    input             wclk,
+    input             rclk
+);
+
+    reg [63:0] mem [0:127];
+
+    // A read in the cycle of a write to the same word returns the old word
+    always @(posedge rclk) begin
+        if (ren_in)
+            rdata_out <= mem[raddr_in];
+    end
+
+    always @(posedge wclk) begin
+        if (wen_in)
+            mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+
+endmodule
