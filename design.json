@@ -14,6 +14,7 @@
     "rtl/fxe_holefill.sv",
     "rtl/fxe_vinterp.sv",
     "rtl/fxe_lane.sv",
+    "rtl/fxe_xbar_line.sv",
     "rtl/fxe_gather.sv",
     "rtl/fxe_pix_out.sv",
     "rtl/fxe_seq.sv",
@@ -21,24 +22,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "cfg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "fxe_tb",
-    "files": ["tb/fxe_model_pkg.sv", "tb/fxe_tb.sv"],
+    "files": [
+      "tb/fxe_model_pkg.sv",
+      "tb/fxe_tb_stimulus_pkg.sv",
+      "tb/fxe_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 30,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stress +seed=1",
+      "+test=stress +seed=2",
+      "+test=interleave",
+      "+test=vectors",
+      "+test=geometry",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_sweep",
+      "+test=reset_config",
+      "+test=reset_both"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/fxe_model_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/fxe_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_line", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/fxe_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_line",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -27,7 +27,7 @@ Bench runs are named by their ``+test`` plusarg.
      - serious
      - Twelve vectors a block row (32 pixels beyond each side); cells outside the band's 20 columns are
        dropped. The reference model works frame-wide.
-     - ``vectors``: 16-pixel motion across strip boundaries in both directions, several strips.
+     - ``geometry``: 16-pixel motion across strip boundaries in both directions, several strips.
    * - R3
      - A source that sends a block row's vectors after its 16 frame lines deadlocks the two streams.
      - moderate
@@ -38,19 +38,19 @@ Bench runs are named by their ``+test`` plusarg.
      - "Source lines y-16 to y+17 are filled" is never true for the first and last 16 lines of a strip.
      - moderate
      - Every readiness range is clipped to the frame.
-     - Every run starts and ends strips; ``edges`` runs H = 32 and H = 256.
+     - Every run starts and ends strips; ``geometry`` runs H = 32 on three strips and H = 256.
    * - R5
      - A core reset in mid-frame loses the frame position, and later strips get wrong edge replication.
      - moderate
      - ``tuser[1]`` marks a frame start on all streams; after a core reset the block discards input up to
        the next frame start; the configuration is taken at frame start only.
-     - ``reset_core``, ``reset_cfg``: each reset alone in mid-traffic, bit-exact output on the next frame.
+     - ``reset_core``, ``reset_config``: each reset alone in mid-traffic, bit-exact output on the next frame.
    * - R6
      - A unit whose clock gate is closed when the core reset arrives keeps its counters.
      - moderate
      - The domain's reset is ORed into every functional gate enable; the minimum reset length covers the
        gate.
-     - ``reset_idle``: reset with every unit idle and gated; the four-state reset simulation.
+     - ``reset_core``: resets with every unit idle and gated, in three variants; the four-state reset simulation.
    * - R7
      - Eight balanced chains cannot also keep the clock domains apart.
      - moderate
@@ -82,18 +82,18 @@ Bench runs are named by their ``+test`` plusarg.
      - serious
      - Each stream's frame-first beat is held at its port until both streams hold one and the block is
        idle; both are accepted in the same cycle.
-     - ``reset_core``: a core reset in each cycle around a frame boundary with vectors ahead.
+     - ``reset_sweep``: a core reset in each cycle around a frame boundary with vectors ahead, for both readings of the boundary (pixel output end, frame stream end).
    * - S2
      - A core reset clears the held status word while ``cfg_clk`` captures it, so software can read a value
        that never existed.
      - moderate
      - The held data of both crossings is never reset and is loaded only for a new transfer; only the
        handshake control is reset, and the minimum reset length lets the old request drain.
-     - ``reset_core``: resets swept over the cycles of a status transfer, with STATUS reads checked.
+     - ``reset_sweep``, ``reset_config``: resets swept over the cycles of status transfers, with STATUS and FRAMES reads checked.
    * - S3
      - It was undefined whether splats above or below the frame count as hole-fill neighbours; the two
        readings differ by 16 source lines at the frame's top and bottom.
      - moderate
      - Off-frame rows and columns within the band are splatted and count as neighbours; only the
        interpolator clamps the cell index to the frame.
-     - ``vectors``: the top block row moves up by 16 pixels while the others move down, and the mirror case.
+     - ``geometry``: the top block row moves up by 16 pixels while the others move down. The bottom edge is reached only by the random vector patterns.

@@ -1,0 +1,122 @@
+// Frame stream input: frame-start hold and line-buffer fill.
+module fxe_frame_in (
+    input  logic                  clk,
+    input  logic                  rst_n,
+
+    // Frame stream
+    input  logic [255:0]          frame_tdata,
+    input  logic                  frame_tvalid,
+    input  logic [1:0]            frame_tuser,
+    output logic                  frame_tready,
+
+    // Sequencer
+    input  logic                  running,
+    input  logic                  frame_start,
+    input  logic                  strip_start,
+    input  logic [11:0]           frame_height,
+    input  logic [11:0]           lines_done,
+    input  logic                  read_in_two,
+    output logic                  first_held,
+    output logic [11:0]           lines_filled,
+
+    // Line-buffer writes, index 0 for the even banks (pixels 0 to 3) and 1 for the odd banks
+    output logic [7:0]            lb_write,
+    output logic [7:0]            lb_write_addr,
+    output logic [1:0][127:0]     lb_write_data
+);
+
+    logic        accept;
+    logic [4:0]  beat;
+    logic [11:0] line;
+    logic [7:0]  slot_base;
+    logic        line_end;
+
+    assign accept = frame_tvalid & frame_tready;
+    assign line_end = beat == 5'd19;
+
+    // FRAME START
+    // Between frames the port is sampled with tready low. A beat without tuser[1] is then taken in the next
+    // cycle and dropped, and a frame-first beat stays at the port until the sequencer starts the frame. This
+    // keeps tready a register output.
+    logic idle_drop;
+
+    assign idle_drop = ~running & ~frame_tready & frame_tvalid & ~frame_tuser[1];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            first_held <= 1'b0;
+        else if (frame_start || running)
+            first_held <= 1'b0;
+        else if (!frame_tready && frame_tvalid && frame_tuser[1])
+            first_held <= 1'b1;
+    end
+
+    // READY
+    // The next cycle's beat may not meet a line-buffer read in its write cycle, and its line slot must be
+    // free: line L is written only after output line L - 32 is done. Both outcomes of this cycle's transfer
+    // are prepared, so that frame_tvalid only selects between them.
+    logic [12:0] line_limit;
+    logic        line_advance;
+    logic        open_same;
+    logic        open_next;
+    logic        ready_next;
+
+    assign line_limit = {1'b0, lines_done} + 13'd32;
+    assign line_advance = accept & line_end;
+    assign open_same = (line < frame_height) & ({1'b0, line} < line_limit);
+    assign open_next = (line + 12'd1 < frame_height) & ({1'b0, line} + 13'd1 < line_limit);
+    assign ready_next = frame_start | idle_drop |
+                        (running & ~strip_start & ~read_in_two & (line_advance ? open_next : open_same));
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            frame_tready <= 1'b0;
+        else
+            frame_tready <= ready_next;
+    end
+
+    // POSITION IN THE STRIP
+    // slot_base is the first word of the line pair, ((line / 2) mod 24) * 10
+    always_ff @(posedge clk) begin
+        if (!rst_n || strip_start) begin
+            beat <= 5'd0;
+            line <= 12'd0;
+            slot_base <= 8'd0;
+        end else if (accept && running) begin
+            beat <= line_end ? 5'd0 : beat + 5'd1;
+            line <= line_end ? line + 12'd1 : line;
+            if (line_end && line[0])
+                slot_base <= (slot_base == 8'd230) ? 8'd0 : slot_base + 8'd10;
+        end
+    end
+
+    assign lines_filled = line;
+
+    // LINE-BUFFER WRITE
+    // Beat b holds word columns 2b and 2b + 1, banks 2 (b mod 2) and 2 (b mod 2) + 1 of the line's parity
+    logic [7:0] bank_pair;
+
+    always_comb begin
+        bank_pair = 8'd0;
+        bank_pair[{line[0], beat[0], 1'b0}] = 1'b1;
+        bank_pair[{line[0], beat[0], 1'b1}] = 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            lb_write <= 8'd0;
+        else
+            lb_write <= (accept & running) ? bank_pair : 8'd0;
+    end
+
+    always_ff @(posedge clk) begin
+        lb_write_addr <= slot_base + {4'd0, beat[4:1]};
+    end
+
+    // Pixels arrive in 32-bit slots and are stored packed, 30 bits each
+    always_ff @(posedge clk) begin
+        lb_write_data[0] <= {8'd0, frame_tdata[125:96], frame_tdata[93:64], frame_tdata[61:32], frame_tdata[29:0]};
+        lb_write_data[1] <= {8'd0, frame_tdata[253:224], frame_tdata[221:192], frame_tdata[189:160], frame_tdata[157:128]};
+    end
+
+endmodule

@@ -1,0 +1,24 @@
+// Grid band bank on one 128x64 register file with a read and a write port.
+module fxe_grid_ram (
+    input  logic        clk,
+    input  logic        read_enable,
+    input  logic [6:0]  read_address,
+    output logic [63:0] read_data,
+    input  logic        write_enable,
+    input  logic [6:0]  write_address,
+    input  logic [63:0] write_data
+);
+
+    fakeregfile_128x64 u_macro (
+        .rdata_out (read_data),
+        .wdata_in  (write_data),
+        .raddr_in  (read_address),
+        .waddr_in  (write_address),
+        .wmask_in  ({64{1'b1}}),
+        .wen_in    (write_enable),
+        .ren_in    (read_enable),
+        .wclk      (clk),
+        .rclk      (clk)
+    );
+
+endmodule
