@@ -242,6 +242,11 @@ block row ``b`` of that strip.
      - after ``V(b-1)`` and ``F(16 b - 16)``
      - before ``F(16 b)``
 
+At a frame start the two frame-first beats are accepted together (see Frame start), so a single-queue
+source offers the first beat of ``V(0)`` and the first beat of ``F(0)`` of the frame's first strip as a pair,
+and then goes on with the rest of ``V(0)``. A source that waits for one of them to be accepted before it
+offers the other never starts a frame.
+
 The testbench drives both ends of this range: every ``V(b)`` directly before ``F(16 b)``, and every
 ``V(b)`` directly after ``F(16 b - 16)``.
 
@@ -416,8 +421,10 @@ The 8-cycle length covers the synchronizer and a status or configuration handsha
 
 No port takes a transfer while the logic behind it is in reset. From the third ``clk`` cycle after ``rst_n``
 is sampled low, ``frame_tready``, ``vec_tready`` and ``pix_tvalid`` are 0 until the reset has ended. From
-the third ``cfg_clk`` cycle after ``cfg_rst_n`` is sampled low, ``reg_ack`` is 0. A request that is held
-through a reset is served after it.
+the third ``cfg_clk`` cycle after ``cfg_rst_n`` is sampled low, ``reg_ack`` is 0. The internal reset ends
+up to two cycles after the port's reset rises, because of the synchronizer, so the first transfer after a
+reset can take up to two cycles longer than usual. A request that is held through a reset is served after
+it.
 
 After a core reset the block is idle: it discards input up to the next frame-first beat on each stream, and
 the next frame is processed bit-exact. A frame that a core reset cuts short is lost, and the pixel stream

@@ -78,8 +78,9 @@ clock-to-output becomes about 250 ps). Figures that rest on these views are esti
 Pipelines
 ---------
 
-Gather. Edge 0 is the read-address register. The tap arithmetic, frame clamp and window origin run in the
-stage before it, which is outside the bound.
+Gather. Edge 0 is the read-address register. The issue is registered at edge -2, and the tap arithmetic,
+frame clamp and window origin at edge -1, outside the bound. The sequencer decides a group 7 cycles before
+its read: 4 cycles in the interpolator and 3 in ``fxe_gather``.
 
 .. list-table::
    :header-rows: 1
@@ -116,9 +117,19 @@ back-to-back splats of one cell.
 Sequencing
 ----------
 
-Per strip line with 8 lanes: 16 gather cycles, 20 fill cycles and at most 2 turnaround cycles on the
-single-port line buffer, 38 in all (6 lanes: 22 + 20 + 2 = 44, against that grade's 46). Splat (at most 12
-blocks of 9 cells per 16 lines), hole fill and row-cache loads share the grid macros and run beside it.
+Per strip line with 8 lanes: 16 gather cycles and 20 fill cycles on the single-port line buffer, 36 in
+all. A fill write takes any cycle without a read, so no turnaround cycle is needed. The workload measures
+36.21 cycles a line. Splat (at most 12 blocks of 9 cells per 16 lines), hole fill and row-cache loads share
+the grid macros and run beside it.
+
+One unit at a time owns both grid macros, with the row-cache load first, then hole fill, then splat. A unit
+hands the macros back only with its pipe empty, so the splat's own bypass (its last two writes) is the only
+one needed. Hole fill takes two read cycles a column and writes each filled cell back with the hole-filled
+bit set and the splatted bit clear. A splat block waits until every band row that its block row can reach
+(up to row ``min(2 by + 3, H/8 + 1)``) is cleared, so a row that no block reaches holds no stale cells.
+
+The interpolator blends the three cell columns of a group vertically once, then each lane horizontally,
+which gives the same integer result as the four-product formula with half the multipliers.
 
 Readiness of output line ``y``:
 
@@ -197,11 +208,23 @@ parameter of ``fxe`` (6 to 8, default 8) passed down. Signed vectors inside the 
      - registered at edge 6, written into the FIFO at edge 7
    * - ``issue_room``
      - from pix_out
-     - the FIFO has room for every group in flight plus one
+     - the FIFO has room for every group in flight plus one; the sequencer takes the credit
+       (``issue_fire``) when it decides a group, 4 cycles before ``issue_valid``
 
 ``fxe_frame_in`` drives ``lb_write`` (8 enables), ``lb_write_addr`` and ``lb_write_data`` from registers.
 ``fxe_seq`` never grants a fill write in a cycle with ``lb_read``. Per bank the top combines them:
 ``ce = lb_read | lb_write[k]``, ``we = lb_write[k]``, and the address from the writer when it writes.
+
+Size and lane count
+-------------------
+
+The first synthesis of the full RTL at ``LANES = 8`` gave about 120,000 cells (14,585 um2, 11,856 flops)
+in the flow, far above the 50,000 estimated for the plan. By unit (Yosys, hierarchy kept, 85,000 cells in
+all), the output FIFO takes 21,000, the two crossbar stage-1 halves 12,700, the eight lanes 20,400, the rest
+of the gather 6,700 and the interpolator 15,000. Six lanes save only about 12,000 cells, so no lane count
+comes near 50,000. Six lanes measure 42.2 cycles a line, over the limit of 40. Seven lanes measure 39.2,
+which would save about 6,000 cells (5%) for a margin of 2% on the throughput, so we keep 8 lanes (36.21).
+The lane counts other than 8 were measured on the scratch bench of the RTL, not in the project's runs. The outline was sized from the 8-lane synthesis (runs/rtl-first.rst).
 
 Floorplan
 ---------

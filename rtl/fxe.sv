@@ -43,9 +43,9 @@ module fxe #(
     output logic [8:0]   scan_out
 );
 
-    // Cycles from a group decision to its line-buffer read: three in the interpolator, three in the
+    // Cycles from a group decision to its line-buffer read: four in the interpolator, three in the
     // gather unit's issue, tap and address registers
-    localparam int READ_LATENCY = 6;
+    localparam int READ_LATENCY = 7;
 
     // Cycles from a gather issue until its result valid has cleared
     localparam int GATHER_DEPTH = 10;
@@ -170,11 +170,11 @@ module fxe #(
     logic [7:0]         rows_splatted;
     logic signed [10:0] free_row;
     logic               fill_start;
-    logic [8:0]         fill_row;
+    logic [2:0]         fill_row;
     logic               fill_done;
     logic               fill_busy;
     logic               load_start;
-    logic [8:0]         load_row;
+    logic [2:0]         load_row;
     logic               load_done;
     logic               interp_busy;
     logic               issue_room;
@@ -627,7 +627,7 @@ module fxe #(
         .result_frame_first (result_frame_first)
     );
 
-    // The output credit is taken when the sequencer decides a group, three cycles before its issue
+    // The output credit is taken when the sequencer decides a group, four cycles before its issue
     fxe_pix_out #(
         .LANES (LANES)
     ) u_pix_out (

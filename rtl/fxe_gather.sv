@@ -17,13 +17,13 @@ module fxe_gather #(
     input  logic                   strip_first,
     input  logic                   strip_last,
 
-    // Line buffer. lb_read is high exactly two cycles after issue_valid. Bank k is bits 8k+7:8k of
+    // Line buffer. lb_read is registered at edge 0, so it is high three cycles after issue_valid. Bank k is bits 8k+7:8k of
     // lb_read_addr and 128k+127:128k of lb_read_data.
     output logic                   lb_read,
     output logic [7:0][7:0]        lb_read_addr,
     input  logic [7:0][127:0]      lb_read_data,
 
-    // Result, registered at edge 6, eight cycles after issue_valid
+    // Result, registered at edge 6, nine cycles after issue_valid
     output logic                   result_valid,
     output logic [6:0]             result_x,
     output logic [LANES-1:0][29:0] result_pixels,

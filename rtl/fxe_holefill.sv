@@ -5,7 +5,7 @@ module fxe_holefill (
 
     // Task
     input  logic               start,
-    input  logic [8:0]         row,
+    input  logic [2:0]         row,
     input  logic               strip_first,
     input  logic               strip_last,
     output logic               busy,
@@ -57,19 +57,14 @@ module fxe_holefill (
     logic [1:0] slot_below;
     logic       read_end;
     logic       finish;
-    logic [9:0] row_above;
-    logic [9:0] row_below;
-
-    assign row_above = {1'b0, row} - 10'd1;
-    assign row_below = {1'b0, row} + 10'd1;
     assign read_end = reading & phase & (read_column == read_last);
 
     always_ff @(posedge clk) begin
         if (start) begin
             centre_macro <= row[0];
-            slot_above <= row_above[2:1];
+            slot_above <= row[0] ? row[2:1] : row[2:1] - 2'd1;
             slot_centre <= row[2:1];
-            slot_below <= row_below[2:1];
+            slot_below <= row[0] ? row[2:1] + 2'd1 : row[2:1];
             fill_first <= strip_first ? 5'd2 : 5'd1;
             fill_last <= strip_last ? 5'd17 : 5'd18;
             read_last <= strip_last ? 5'd18 : 5'd19;

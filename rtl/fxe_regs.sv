@@ -43,7 +43,7 @@ module fxe_regs #(
     logic        start;
     logic        access_write;
     logic [5:0]  access_addr;
-    logic [31:0] access_data;
+    logic [11:0] access_data;
     logic [31:0] read_value;
 
     assign start = reg_req & armed;
@@ -64,7 +64,7 @@ module fxe_regs #(
         if (start) begin
             access_write <= reg_write;
             access_addr <= reg_addr;
-            access_data <= reg_wdata;
+            access_data <= reg_wdata[11:0];
         end
     end
 

@@ -1,7 +1,7 @@
 // Sequencer: frame and strip control, line and grid-row readiness, line-buffer port schedule.
 module fxe_seq #(
     parameter int LANES = 8,
-    parameter int READ_LATENCY = 6
+    parameter int READ_LATENCY = 7
 ) (
     input  logic               clk,
     input  logic               rst_n,
@@ -36,11 +36,12 @@ module fxe_seq #(
     input  logic               splat_busy,
     input  logic [7:0]         rows_splatted,
     output logic signed [10:0] free_row,
+    // Rows to fill and load are given by their band position, the row mod 8
     output logic               fill_start,
-    output logic [8:0]         fill_row,
+    output logic [2:0]         fill_row,
     input  logic               fill_done,
     output logic               load_start,
-    output logic [8:0]         load_row,
+    output logic [2:0]         load_row,
     input  logic               load_done,
 
     // Groups to the interpolator and the gather unit
@@ -258,18 +259,18 @@ module fxe_seq #(
     } owner_t;
 
     owner_t owner;
-    logic   other_need;
+    logic   splat_keep;
 
-    // The splat unit yields a cycle after a load or a fill is needed, which keeps those comparisons out of
-    // its issue path
+    assign splat_keep = splat_work & ~load_need & ~fill_need;
+
+    // The splat grant is a register, so that the band comparisons stay out of the splat unit's issue path.
+    // It falls a cycle after a load or a fill is needed, and the owner changes once the unit is idle.
     always_ff @(posedge clk) begin
-        if (!rst_n)
-            other_need <= 1'b0;
+        if (!rst_n || strip_start)
+            splat_grant <= 1'b0;
         else
-            other_need <= load_need | fill_need;
+            splat_grant <= (owner == OWNER_SPLAT) & splat_keep;
     end
-
-    assign splat_grant = (owner == OWNER_SPLAT) & splat_work & ~other_need;
 
     always_ff @(posedge clk) begin
         if (!rst_n || strip_start) begin
@@ -294,7 +295,7 @@ module fxe_seq #(
                     end
                 end
                 OWNER_SPLAT: begin
-                    if (!splat_grant && !splat_busy)
+                    if (!splat_keep && !splat_grant && !splat_busy)
                         owner <= OWNER_NONE;
                 end
                 OWNER_FILL: begin
@@ -313,8 +314,8 @@ module fxe_seq #(
         end
     end
 
-    assign fill_row = filled_rows[8:0];
-    assign load_row = loaded_rows[8:0];
+    assign fill_row = filled_rows[2:0];
+    assign load_row = loaded_rows[2:0];
 
     // STRIP END
     assign strip_end = running & ~strip_last & ~strip_start & ~lines_left & (lines_done == frame_height) &

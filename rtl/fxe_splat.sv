@@ -93,6 +93,7 @@ module fxe_splat (
     logic               block_empty;
     logic               block_last_in_row;
     logic signed [10:0] row_last;
+    logic signed [10:0] row_reach;
     logic [4:0]         column_first;
     logic [4:0]         column_last;
     logic signed [9:0]  value_x;
@@ -105,8 +106,10 @@ module fxe_splat (
     logic               block_end;
     logic               last_cell;
 
-    // A block may start once all its rows are cleared; a block without cells only marks its row
-    assign block_ready = block_loaded & (block_empty | (row_last < alloc_row));
+    // A block starts once every row that its block row can reach, 2 by - 2 to 2 by + 3, is cleared, not
+    // only the rows that it covers. A row next to a final row is then always cleared before it is read as
+    // a hole-fill neighbour, even when no block lands on it.
+    assign block_ready = block_loaded & (row_reach < alloc_row);
     assign cell_step = grant & ~clear_wanted & block_ready;
     assign last_cell = (row == row_last) & (column == column_last);
     assign block_end = cell_step & (block_empty | last_cell);
@@ -126,6 +129,8 @@ module fxe_splat (
             block_empty <= head_empty;
             block_last_in_row <= block_row_last;
             row_last <= head_row_base + 11'(head_dy_end >>> 7);
+            row_reach <= (head_row_base + 11'sd3 > signed'({2'b00, grid_rows}) + 11'sd1) ?
+                         signed'({2'b00, grid_rows}) + 11'sd1 : head_row_base + 11'sd3;
             column_first <= head_column_first;
             column_last <= head_column_last;
             value_x <= -head_dx;

@@ -12,7 +12,7 @@ module fxe_vinterp #(
 
     // Row-cache load
     input  logic                  load_start,
-    input  logic [8:0]            load_row,
+    input  logic [2:0]            load_row,
     output logic                  load_done,
     output logic [1:0]            read_enable,
     output logic [6:0]            read_address,
@@ -178,13 +178,15 @@ module fxe_vinterp #(
     end
 
     // STAGE 1, VERTICAL BLEND OF THE THREE COLUMNS
-    // The blend is separable and wy is the group's, so each column is blended once for all lanes, as
-    // V = (16 - wy) top + wy bottom = 16 top + wy (bottom - top)
-    function automatic logic signed [13:0] blend(input logic signed [9:0] first, input logic signed [9:0] second,
+    // The blend is separable and wy is the group's, so each column is blended once for all lanes:
+    // V = (16 - wy) top + wy bottom. Weights are odd, so 16 - w fits four bits as 0 - w.
+    function automatic logic signed [13:0] blend(input logic signed [9:0] top, input logic signed [9:0] bottom,
                                                  input logic [3:0] weight);
-        logic signed [10:0] step;
-        step = 11'(second) - 11'(first);
-        blend = 14'(first) * 14'sd16 + 14'(step) * signed'({10'd0, weight});
+        logic signed [4:0] weight_bottom;
+        logic signed [4:0] weight_top;
+        weight_bottom = signed'({1'b0, weight});
+        weight_top = signed'({1'b0, 4'd0 - weight});
+        blend = top * weight_top + bottom * weight_bottom;
     endfunction
 
     logic                  column_valid;
@@ -217,15 +219,49 @@ module fxe_vinterp #(
         end
     end
 
-    // STAGE 2, HORIZONTAL BLEND PER LANE AND ROUNDING
+    // STAGE 2, COLUMN DIFFERENCES
+    // Each lane blends a pair of neighbouring columns, left column 0 or 1
+    logic                  pair_valid;
+    logic [6:0]            pair_x;
+    logic [11:0]           pair_y;
+    logic                  pair_strip_first;
+    logic                  pair_frame_first;
+    logic [LANES-1:0]      pair_step;
+    logic [LANES-1:0][3:0] pair_weight_x;
+    logic signed [13:0]    pair_left_x [2];
+    logic signed [13:0]    pair_left_y [2];
+    logic signed [14:0]    pair_slope_x [2];
+    logic signed [14:0]    pair_slope_y [2];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            pair_valid <= 1'b0;
+        else
+            pair_valid <= column_valid;
+    end
+
+    always_ff @(posedge clk) begin
+        pair_x <= column_x;
+        pair_y <= column_y;
+        pair_strip_first <= column_strip_first;
+        pair_frame_first <= column_frame_first;
+        pair_step <= column_step;
+        pair_weight_x <= column_weight_x;
+        for (int c = 0; c < 2; c++) begin
+            pair_left_x[c] <= column_blend_x[c];
+            pair_left_y[c] <= column_blend_y[c];
+            pair_slope_x[c] <= 15'(column_blend_x[c + 1]) - 15'(column_blend_x[c]);
+            pair_slope_y[c] <= 15'(column_blend_y[c + 1]) - 15'(column_blend_y[c]);
+        end
+    end
+
+    // STAGE 3, HORIZONTAL BLEND PER LANE AND ROUNDING
     // v = ((16 - wx) V_left + wx V_right + 128) >> 8 = (16 V_left + wx (V_right - V_left) + 128) >> 8,
     // within -256 .. 256
-    function automatic logic [9:0] horizontal(input logic signed [13:0] left, input logic signed [13:0] right,
+    function automatic logic [9:0] horizontal(input logic signed [13:0] left, input logic signed [14:0] slope,
                                               input logic [3:0] weight);
-        logic signed [14:0] step;
         logic signed [18:0] sum;
-        step = 15'(right) - 15'(left);
-        sum = 19'(left) * 19'sd16 + 19'(step) * signed'({15'd0, weight}) + 19'sd128;
+        sum = 19'(left) * 19'sd16 + 19'(slope) * signed'({15'd0, weight}) + 19'sd128;
         horizontal = 10'(sum >>> 8);
     endfunction
 
@@ -233,26 +269,21 @@ module fxe_vinterp #(
         if (!rst_n)
             issue_valid <= 1'b0;
         else
-            issue_valid <= column_valid;
+            issue_valid <= pair_valid;
     end
 
     always_ff @(posedge clk) begin
-        issue_x <= column_x;
-        issue_y <= column_y;
-        issue_strip_first <= column_strip_first;
-        issue_frame_first <= column_frame_first;
+        issue_x <= pair_x;
+        issue_y <= pair_y;
+        issue_strip_first <= pair_strip_first;
+        issue_frame_first <= pair_frame_first;
         for (int k = 0; k < LANES; k++) begin
-            if (column_step[k]) begin
-                issue_vx[k] <= horizontal(column_blend_x[1], column_blend_x[2], column_weight_x[k]);
-                issue_vy[k] <= horizontal(column_blend_y[1], column_blend_y[2], column_weight_x[k]);
-            end else begin
-                issue_vx[k] <= horizontal(column_blend_x[0], column_blend_x[1], column_weight_x[k]);
-                issue_vy[k] <= horizontal(column_blend_y[0], column_blend_y[1], column_weight_x[k]);
-            end
+            issue_vx[k] <= horizontal(pair_left_x[pair_step[k]], pair_slope_x[pair_step[k]], pair_weight_x[k]);
+            issue_vy[k] <= horizontal(pair_left_y[pair_step[k]], pair_slope_y[pair_step[k]], pair_weight_x[k]);
         end
     end
 
-    assign busy = loading | (read_enable != 2'b00) | returning | load_done | select_valid | column_valid |
+    assign busy = loading | (read_enable != 2'b00) | returning | load_done | select_valid | column_valid | pair_valid |
                   issue_valid;
 
 endmodule
