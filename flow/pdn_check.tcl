@@ -1,0 +1,3 @@
+source [file join [file dirname [info script]] checks.tcl]
+
+check_supply_pins

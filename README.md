@@ -1,0 +1,53 @@
+# Fuyang-FXE
+
+Fuyang-FXE is the frame extrapolation engine of a VR headset display SoC. It warps the last rendered
+frame by its block motion vectors, 128-pixel strip by strip: a splat unit with a one-cycle depth test, a
+hole filler, a bilinear vector interpolator, a gather crossbar over eight line-buffer SRAMs and eight
+bilinear RGB lanes. It is hardened as one flat ASAP7 block at 1.125 GHz with ten SRAM macros, in an
+L-shaped outline whose northeast quarter belongs to the compositor.
+
+![placement](runs/rtl-first-place.png)
+
+The specification is [doc/interface.rst](doc/interface.rst), the implementation plan with its floorplan
+and clocking is [doc/plan.rst](doc/plan.rst), and the review of the plan is
+[doc/design_review.rst](doc/design_review.rst). Runs and their records are in [runs/](runs/).
+
+## Status
+
+The block is not signed off. The RTL is complete at full size and passes its testbench bit-exact, and the
+flow reaches global placement on the designed L floorplan. Setup timing after placement and the cell
+count are still open (table below). Clock tree, routing, GDS and the full sign-off run have not been done.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| output bit-exact against the reference model | every run | 11 of 11 runs pass | `signoff --only bench`, FIGURES_COMMIT |
+| cycles per strip line (workload, 256 lines) | at most 40 | 36.21 | same |
+| mutants caught | 26 of 30, 14 of 20 control | MUTANTS_FIGURE | same |
+| placed setup WNS at SS, 889 ps | about -45 ps at this stage | -377.8 ps (open) | runs/rtl-first.rst |
+| placed standard cells | about 50,000 (estimate) | 129,700 (open) | runs/rtl-first.rst |
+| start utilization over the L | 46% | 46.4% | runs/rtl-first.rst |
+| SLVT share | at most 28% of cells | 8.1% | runs/rtl-first.rst |
+| global-route overflow (no clock tree yet) | 0 | 0 | runs/rtl-first.rst |
+| hold at SS and FF, IR drop, DRC, LVS, crossbar track report | see limits | not run yet | |
+
+Figures come from commit FIGURES_COMMIT unless the run record names another.
+
+## Tools
+
+The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`
+with the ASAP7 platform, Yosys with `read_slang`, OpenROAD and Verilator. No package is installed from a
+registry.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: the lock, the design and bench checks and the mutants, then synthesis through global placement, `signoff run --early` on the placed database, and the floorplan and scan target check with its bad-input case |
+| `make bench` | the bench alone (`signoff run --only design,bench`) |
+| `make place` | synthesis, floorplan and placement into `build/flow` |
+
+`build/` can be a link to a cache folder. Everything in it is rebuilt from the committed files.
+
+## Open
+
+The items that are not met yet stand in [signoff/pending](signoff/pending) with their figures.
