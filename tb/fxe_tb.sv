@@ -995,6 +995,14 @@ module fxe_tb;
       run_frames(frames, ORDER_FREE);
       end_group("off-frame rows");
 
+      // At 80 lines the last row's hole fill comes before the band has reached the rows below the frame
+      start_group("off-frame rows below the frame");
+      frames.delete();
+      frames.push_back(patterns.make_frame(2, 80, 16, VECTORS_OFF_FRAME_ROWS_BELOW));
+      frames.push_back(patterns.make_frame(2, 80, 16, VECTORS_EMPTY_ROWS_BELOW));
+      run_frames(frames, ORDER_FREE);
+      end_group("off-frame rows below the frame");
+
       start_group("holes everywhere");
       frames.delete();
       frames.push_back(patterns.make_frame(2, 64, 16, VECTORS_HOLES));

@@ -9,6 +9,8 @@ package fxe_tb_stimulus_pkg;
     VECTORS_TIES,
     VECTORS_STRIP_CROSSING,
     VECTORS_OFF_FRAME_ROWS,
+    VECTORS_OFF_FRAME_ROWS_BELOW,
+    VECTORS_EMPTY_ROWS_BELOW,
     VECTORS_HOLES
   } vector_pattern_t;
 
@@ -297,6 +299,23 @@ package fxe_tb_stimulus_pkg;
                     random_range(100, 200));
     endfunction
 
+    // Bottom block row moves down out of the frame, the rest move up, so the last in-frame grid rows are
+    // holes next to the splatted rows H/8 and H/8+1
+    function void off_frame_rows_below_vectors(fxe_frame frame);
+      for (int by = 0; by < frame.height / 16; by++)
+        for (int bx = 0; bx < frame.width / 16; bx++)
+          set_block(frame, bx, by, random_range(-32, 32), (by == frame.height / 16 - 1) ? 256 : -random_range(128, 256),
+                    random_range(100, 200));
+    endfunction
+
+    // Every block moves up, so the empty rows H/8 and H/8+1 share their band rows with the splatted rows
+    // H/8-8 and H/8-7
+    function void empty_rows_below_vectors(fxe_frame frame);
+      for (int by = 0; by < frame.height / 16; by++)
+        for (int bx = 0; bx < frame.width / 16; bx++)
+          set_block(frame, bx, by, random_range(-32, 32), -random_range(128, 256), random_range(100, 200));
+    endfunction
+
     // Each block moves away from the centre of its 2x2 group, leaving holes with no splatted neighbour
     function void hole_vectors(fxe_frame frame);
       for (int by = 0; by < frame.height / 16; by++)
@@ -318,6 +337,8 @@ package fxe_tb_stimulus_pkg;
         VECTORS_TIES: tie_vectors(frame);
         VECTORS_STRIP_CROSSING: strip_crossing_vectors(frame);
         VECTORS_OFF_FRAME_ROWS: off_frame_row_vectors(frame);
+        VECTORS_OFF_FRAME_ROWS_BELOW: off_frame_rows_below_vectors(frame);
+        VECTORS_EMPTY_ROWS_BELOW: empty_rows_below_vectors(frame);
         VECTORS_HOLES: hole_vectors(frame);
         default: random_vectors(frame, 300);
       endcase
