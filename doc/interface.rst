@@ -213,7 +213,7 @@ Accepting both first beats together keeps the streams on the same frame. A strea
 next frame ahead of the other, so a core reset that discards to the next frame start brings both back to
 the same frame.
 
-The frame ends when its last pixel beat has been accepted. The block is then idle again. The first beat of
+The frame ends when its last pixel beat has been accepted, and the block is idle again from the next cycle. The first beat of
 the next frame is accepted no earlier than the cycle after that.
 
 Throughput and interleave
@@ -381,7 +381,7 @@ acknowledged and do nothing, and reads of unmapped addresses return 0.
 ``CONFIG_ERROR`` is 1 while ``WIDTH`` is 0, ``HEIGHT`` is below 32 or not a multiple of 16, or ``FRACTION``
 is above 16. It is computed in the configuration domain from the registers as they stand.
 
-``BUSY`` is 1 from a frame's start to the acceptance of its last pixel beat. ``STRIP`` and ``LINE`` give the
+``BUSY`` is 1 from a frame's start to the cycle after the acceptance of its last pixel beat. ``STRIP`` and ``LINE`` give the
 strip and line of the next pixel beat to leave while busy. ``BUSY``, ``STRIP``, ``LINE`` and ``FRAMES``
 come from the core through the status crossing. Each read returns one consistent core snapshot, taken at
 most 100 ns before the ack while both clocks run.

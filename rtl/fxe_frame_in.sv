@@ -76,17 +76,33 @@ module fxe_frame_in (
     end
 
     // POSITION IN THE STRIP
-    // slot_base is the first word of the line pair, ((line / 2) mod 24) * 10
     always_ff @(posedge clk) begin
         if (!rst_n || strip_start) begin
             beat <= 5'd0;
             line <= 12'd0;
-            slot_base <= 8'd0;
         end else if (accept && running) begin
             beat <= line_end ? 5'd0 : beat + 5'd1;
             line <= line_end ? line + 12'd1 : line;
-            if (line_end && line[0])
-                slot_base <= (slot_base == 8'd230) ? 8'd0 : slot_base + 8'd10;
+        end
+    end
+
+    // slot_base is the first word of the line pair, ((line / 2) mod 24) * 10. It advances in the cycle after
+    // the pair's last beat, so that frame_tvalid only sets pair_done, and a write in that cycle takes the
+    // advanced value directly.
+    logic       pair_done;
+    logic [7:0] slot_following;
+    logic [7:0] slot_current;
+
+    assign slot_following = (slot_base == 8'd230) ? 8'd0 : slot_base + 8'd10;
+    assign slot_current = pair_done ? slot_following : slot_base;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || strip_start) begin
+            pair_done <= 1'b0;
+            slot_base <= 8'd0;
+        end else begin
+            pair_done <= accept & running & line_end & line[0];
+            slot_base <= slot_current;
         end
     end
 
@@ -110,7 +126,7 @@ module fxe_frame_in (
     end
 
     always_ff @(posedge clk) begin
-        lb_write_addr <= slot_base + {4'd0, beat[4:1]};
+        lb_write_addr <= slot_current + {4'd0, beat[4:1]};
     end
 
     // Pixels arrive in 32-bit slots and are stored packed, 30 bits each

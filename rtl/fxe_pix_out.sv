@@ -98,19 +98,29 @@ module fxe_pix_out #(
     logic         write_beat;
     logic         out_valid;
     logic [242:0] out_entry;
+    logic [242:0] head_entry;
+    logic [242:0] stall_entry;
+    logic         stored_any;
     logic         out_free;
-    logic         load;
     logic         accept;
+    logic [3:0]   read_next;
+    logic [4:0]   stored_kept;
+    logic [4:0]   stored_taken;
 
     assign write_beat = result_valid & beat_complete;
+    assign stored_any = stored != 5'd0;
     assign out_free = ~out_valid | pix_tready;
-    assign load = out_free & (stored != 5'd0);
     assign accept = out_valid & pix_tready;
 
     always_ff @(posedge clk) begin
         if (write_beat)
             storage[write_pointer] <= {beat_frame_first, beat_strip_first, beat_last, beat_pixels};
     end
+
+    // pix_tready arrives late, so both outcomes of each update are prepared and the handshake only selects
+    assign read_next = read_pointer + 4'(stored_any);
+    assign stored_kept = stored + 5'(write_beat);
+    assign stored_taken = stored_kept - 5'(stored_any);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -120,16 +130,19 @@ module fxe_pix_out #(
             out_valid <= 1'b0;
         end else begin
             write_pointer <= write_pointer + 4'(write_beat);
-            read_pointer <= read_pointer + 4'(load);
-            stored <= stored + 5'(write_beat) - 5'(load);
+            read_pointer <= out_free ? read_next : read_pointer;
+            stored <= out_free ? stored_taken : stored_kept;
             if (out_free)
-                out_valid <= stored != 5'd0;
+                out_valid <= stored_any;
         end
     end
 
+    // The output register also loads while the FIFO is empty, since its contents are masked until out_valid
+    assign head_entry = storage[read_pointer];
+    assign stall_entry = out_valid ? out_entry : head_entry;
+
     always_ff @(posedge clk) begin
-        if (load)
-            out_entry <= storage[read_pointer];
+        out_entry <= pix_tready ? head_entry : stall_entry;
     end
 
     // Data and flags are forced to 0 while no beat is offered
@@ -161,18 +174,20 @@ module fxe_pix_out #(
     // issue to acceptance, and the sequencer takes the credit 3 cycles before the issue, so 15 slots are the
     // least that keep back-to-back groups going while the stream is ready. 16 entries leave two spare.
     logic       group_without_beat;
-    logic [4:0] pending_next;
+    logic [4:0] pending_kept;
+    logic [4:0] pending_taken;
 
     assign group_without_beat = result_valid & ~beat_complete;
-    assign pending_next = pending_count + 5'(issue_fire) - 5'(group_without_beat) - 5'(accept);
+    assign pending_kept = pending_count + 5'(issue_fire) - 5'(group_without_beat);
+    assign pending_taken = pending_kept - 5'd1;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             pending_count <= 5'd0;
             issue_room <= 1'b0;
         end else begin
-            pending_count <= pending_next;
-            issue_room <= pending_next < 5'(CAPACITY);
+            pending_count <= accept ? pending_taken : pending_kept;
+            issue_room <= accept ? (pending_taken < 5'(CAPACITY)) : (pending_kept < 5'(CAPACITY));
         end
     end
 
@@ -181,7 +196,7 @@ module fxe_pix_out #(
         if (rst_n) begin
             assert (!(issue_fire && !issue_room)) else $error("gather issue without room in the output FIFO");
             assert (!(result_valid && pending_count == 5'd0)) else $error("gather result with no group in flight");
-            assert (!(write_beat && stored == 5'(DEPTH) && !load)) else $error("output FIFO overflow");
+            assert (!(write_beat && stored == 5'(DEPTH) && !out_free)) else $error("output FIFO overflow");
         end
     end
 

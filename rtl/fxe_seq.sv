@@ -322,7 +322,10 @@ module fxe_seq #(
                        (owner == OWNER_NONE);
 
     // PIXEL STREAM POSITION AND STATUS
-    // The position of the next pixel beat to leave; the frame ends with the last beat of the last strip
+    // The position of the next pixel beat to leave; the frame ends with the last beat of the last strip.
+    // A transfer is counted in the cycle after it, because pix_tready arrives late in the cycle. The status
+    // fields and the frame end all lag the port by that one cycle, so a status snapshot stays consistent.
+    logic        beat_taken;
     logic [3:0]  out_beat;
     logic [11:0] out_line;
     logic [4:0]  out_strip;
@@ -331,14 +334,21 @@ module fxe_seq #(
 
     assign out_line_end = out_beat == 4'd15;
     assign out_strip_end = out_line_end & (out_line == frame_height - 12'd1);
-    assign frame_end = running & pixel_accept & out_strip_end & (out_strip == frame_width - 5'd1);
+    assign frame_end = running & beat_taken & out_strip_end & (out_strip == frame_width - 5'd1);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            beat_taken <= 1'b0;
+        else
+            beat_taken <= pixel_accept;
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n || frame_start || frame_end) begin
             out_beat <= 4'd0;
             out_line <= 12'd0;
             out_strip <= 5'd0;
-        end else if (running && pixel_accept) begin
+        end else if (running && beat_taken) begin
             out_beat <= out_beat + 4'd1;
             if (out_strip_end)
                 out_line <= 12'd0;

@@ -1,0 +1,86 @@
+Verification
+============
+
+The testbench ``fxe_tb`` drives the block only at its ports and compares every pixel beat, bit for bit,
+with a reference model that computes the whole output frame from the whole input frame
+(``tb/fxe_model_pkg.sv``). The model was written from ``interface.rst`` before the RTL. Stimulus is
+generated from seeds in ``tb/fxe_tb_stimulus_pkg.sv``, so the bench reads no data files. Both macros are
+simulated with our own overwrite models in ``tb/models``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - ``workload``
+     - one strip of 256 lines, inputs always valid, ``pix_tready`` always 1, smooth vectors; prints
+       ``FIGURE cycles_per_line``
+   * - ``stress`` (seeds 1 and 2)
+     - random gaps on both inputs, random and bursty back-pressure, random unused bits; 3 x 96, 2 x 128
+       and 1 x 112 lines, so every line-buffer word is rewritten
+   * - ``interleave``
+     - a single-queue source at both ends of the stated interleave, with and without back-pressure
+   * - ``vectors``
+     - zero vectors, +-32767 at f = 16, f = 0, odd fractions, depth ties
+   * - ``geometry``
+     - 16-pixel motion across strip boundaries both ways, off-frame rows above and below the frame, empty
+       rows below the frame, holes everywhere, H = 32 on three strips, H = 256
+   * - ``registers``
+     - reset values, field masks, read-only and unmapped addresses, ``CONFIG_ERROR``, no start on an error
+       or without ``ENABLE``, writes during a frame, ``STATUS`` and ``FRAMES``
+   * - ``reset_core``
+     - core reset in mid-frame and bit-exact next frame, an access on every port in the first cycle after,
+       reset with every unit idle and gated, 64-cycle resets from random traffic
+   * - ``reset_sweep``
+     - a core reset in each cycle of a configuration snapshot, and in each cycle around a frame end with the
+       vectors ahead, over the following status transfer too
+   * - ``reset_config``
+     - configuration reset in mid-frame, a request in the first cycle after and one held through the reset,
+       8-cycle resets from random traffic, sweeps over a snapshot and over status transfers
+   * - ``reset_both``
+     - both resets together at their minimum lengths from random traffic, with first beats and a request
+       waiting, and while idle
+
+The 11 runs take about 9 s of simulation together. Two RTL assertions stand beside them: the 7-cycle
+gather bound in ``fxe_gather``, and the depth-test bypass of back-to-back splats in ``fxe_splat``.
+
+Mutants
+-------
+
+``signoff run --only mutants`` passed both bars on commit a3d9007 and again after the timing changes that followed it, with the same six survivors (3 of 30 over all modules, 3 of 20 in control logic). Each was applied
+by hand to a copy of the RTL, and the bench passes on every one. We found no legal test at the ports that
+catches them, for the reasons below, so they stay listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no port shows it
+   * - ``fxe_clock_gate``: ``scan_mode`` stuck at 0 in the test enable of the interpolator's gate
+     - matters only with ``scan_mode = 1``, for which the specification defines no function; the bench
+       also passes with ``scan_mode = 1`` on both designs, since a gate that stays open is invisible
+   * - ``fxe.sv``: bit 1 of the ``gather_window`` decrement inverted
+     - the gather clock stays open 11 cycles instead of 9 and never closes early; only power changes
+   * - ``fxe_splat``: bit 8 of the clear word inverted
+     - an empty cell then holds ``vx = 256``, but no unit reads the vector of an empty cell
+   * - ``fxe_cdc``: ``config_capture`` inverted
+     - the width then follows the held word, which changes only for a fetch while idle, so it equals the
+       snapshot at every frame start
+   * - ``fxe_splat``: ``compare_valid`` dropped from ``pipe_empty``
+     - a row clear would have to become possible within two cycles of a cell step while the splat owns the
+       grid, which the row sequencing never allows
+   * - ``fxe_vinterp``: ``returning`` stuck at 1
+     - keeps the interpolator's gate open and writes row-cache entry 0 before the first load, which rewrites
+       every entry before any line reads it
+
+These are arguments backed by simulation, not proofs. The last two rest on the sequencing of splat, clear
+and load, and a later change there can make them testable.
+
+Not done yet
+------------
+
+Coverage (from RTL freeze), gate-level simulation, the four-state reset simulation in Icarus (the gather
+files do not elaborate there yet, because of loop-indexed assignments) and the scan shift simulation.
