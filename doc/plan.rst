@@ -233,7 +233,11 @@ The bounding rectangle is ``W x H`` and the northeast quarter belongs to the com
 other three quarters. The outline follows from the first synthesis::
 
    core area over the L = (standard-cell area + 11,798 um2 of macros) / 0.46
-   W = H = sqrt(4/3 x core area over the L)
+   core area over the L = (W - 4.32)^2 - (W / 2)^2      core 2.16 um inside the die, W = H
+
+With 13,387 um2 of cells after the scan swap (run rtl-ci), the core over the L needs 54,750 um2, and
+a 275.40 um box gives 54,522 um2, 46.4% at the start (runs/outline-275.rst). The outline is fixed at RTL
+freeze.
 
 - Elbow (southwest quarter, near the inner corner): crossbar stage 2, the lanes and the output FIFO, with
   the pixel pins on both notch edges beside it.

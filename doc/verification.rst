@@ -50,9 +50,10 @@ gather bound in ``fxe_gather``, and the depth-test bypass of back-to-back splats
 Mutants
 -------
 
-``signoff run --only mutants`` passed both bars on commit a3d9007 and again after the timing changes that followed it, with the same six survivors (3 of 30 over all modules, 3 of 20 in control logic). Each was applied
-by hand to a copy of the RTL, and the bench passes on every one. We found no legal test at the ports that
-catches them, for the reasons below, so they stay listed.
+``signoff run --only mutants`` passed both bars on commit a3d9007 and again after the timing changes that
+followed it, with the same six survivors (3 of 30 over all modules, 3 of 20 in control logic). Each was
+applied by hand to a copy of the RTL, and the bench passes on every one. We found no legal test at the ports
+that catches them, for the reasons below, so they stay listed.
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,7 @@ hole filler, a bilinear vector interpolator, a gather crossbar over eight line-b
 bilinear RGB lanes. It is hardened as one flat ASAP7 block at 1.125 GHz with ten SRAM macros, in an
 L-shaped outline whose northeast quarter belongs to the compositor.
 
-![placement](runs/rtl-first-place.png)
+![placement](runs/outline-275-place.png)
 
 The specification is [doc/interface.rst](doc/interface.rst), the implementation plan with its floorplan
 and clocking is [doc/plan.rst](doc/plan.rst), and the review of the plan is
@@ -20,17 +20,18 @@ count are still open (table below). Clock tree, routing, GDS and the full sign-o
 
 | target | limit | measured | run |
 |---|---|---|---|
-| output bit-exact against the reference model | every run | 11 of 11 runs pass | `signoff --only bench`, FIGURES_COMMIT |
+| output bit-exact against the reference model | every run | 11 of 11 runs pass | `signoff run --only design,bench` |
 | cycles per strip line (workload, 256 lines) | at most 40 | 36.21 | same |
-| mutants caught | 26 of 30, 14 of 20 control | MUTANTS_FIGURE | same |
-| placed setup WNS at SS, 889 ps | about -45 ps at this stage | -377.8 ps (open) | runs/rtl-first.rst |
-| placed standard cells | about 50,000 (estimate) | 129,700 (open) | runs/rtl-first.rst |
-| start utilization over the L | 46% | 46.4% | runs/rtl-first.rst |
-| SLVT share | at most 28% of cells | 8.1% | runs/rtl-first.rst |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (6 survivors, doc/verification.rst) | `signoff run --only mutants` |
+| placed setup WNS at SS, 889 ps, ideal clocks | about -45 ps at this stage | -85.4 ps (open) | runs/outline-275.rst |
+| placed standard cells | about 50,000 (estimate) | 100,003 (open) | runs/outline-275.rst |
+| start utilization over the L (275.40 um box) | 46% | 46.4% | runs/outline-275.rst |
+| SLVT share | at most 28% of cells | 6.2% | runs/outline-275.rst |
 | global-route overflow (no clock tree yet) | 0 | 0 | runs/rtl-first.rst |
-| hold at SS and FF, IR drop, DRC, LVS, crossbar track report | see limits | not run yet | |
+| hold at SS and FF, IR drop, DRC, LVS, crossbar track report | see the limits | not run yet | |
 
-Figures come from commit FIGURES_COMMIT unless the run record names another.
+The bench and mutant figures come from commit aa4b158. The placement figures come from commit 322c414
+(runs/outline-275.rst); aa4b158 shortens the worst placed paths but has not been placed yet.
 
 ## Tools
 
@@ -42,7 +43,7 @@ registry.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the lock, the design and bench checks and the mutants, then synthesis through global placement, `signoff run --early` on the placed database, and the floorplan and scan target check with its bad-input case |
+| `make ci` (`.ci/run`) | the test command: the lock, the design and bench checks and the mutants, then synthesis through global placement, `signoff run --early` on the placed database, and the floorplan and scan target check with its bad-input case |
 | `make bench` | the bench alone (`signoff run --only design,bench`) |
 | `make place` | synthesis, floorplan and placement into `build/flow` |
 
