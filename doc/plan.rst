@@ -224,7 +224,8 @@ all), the output FIFO takes 21,000, the two crossbar stage-1 halves 12,700, the 
 of the gather 6,700 and the interpolator 15,000. Six lanes save only about 12,000 cells, so no lane count
 comes near 50,000. Six lanes measure 42.2 cycles a line, over the limit of 40. Seven lanes measure 39.2,
 which would save about 6,000 cells (5%) for a margin of 2% on the throughput, so we keep 8 lanes (36.21).
-The lane counts other than 8 were measured on the scratch bench of the RTL, not in the project's runs. The outline was sized from the 8-lane synthesis (runs/rtl-first.rst).
+The lane counts other than 8 were measured on the scratch bench of the RTL, not in the project's runs.
+The first outline was sized from the 8-lane synthesis (runs/rtl-first.rst) and derived again below.
 
 Floorplan
 ---------
