@@ -33,3 +33,13 @@ select. Commit aa4b158 registers ``grid_rows - 1`` once a frame for it, and move
 (about -40 ps in rtl-ci) is unchanged.
 
 Not done here: clock tree, repair after the tree, routing. The picture is outline-275-place.png.
+
+Follow-up on aa4b158
+--------------------
+
+The same target on a clean clone of aa4b158, whose RTL moves the handshake inputs off the counters and
+registers the last grid row, placed with WNS -110.4 ps and TNS -20,771 ps, worse than above. The worst path
+now starts at ``scan_en`` (input delay 30% of the period) and ends at ``u_holefill.pick1``: the scan enable,
+which the flow's SDC leaves free, reaches the swapped flops' scan-enable pins through the hole filler's
+data path. Its diagnosis and the rest of the path list are the next work; the early sign-off and the
+floorplan check were not read for this run.
