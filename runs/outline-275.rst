@@ -39,7 +39,5 @@ Follow-up on aa4b158
 
 The same target on a clean clone of aa4b158, whose RTL moves the handshake inputs off the counters and
 registers the last grid row, placed with WNS -110.4 ps and TNS -20,771 ps, worse than above. The worst path
-now starts at ``scan_en`` (input delay 30% of the period) and ends at ``u_holefill.pick1``: the scan enable,
-which the flow's SDC leaves free, reaches the swapped flops' scan-enable pins through the hole filler's
-data path. Its diagnosis and the rest of the path list are the next work; the early sign-off and the
-floorplan check were not read for this run.
+now starts at ``scan_en`` (input delay 30% of the period, left free in the flow's SDC) and ends at
+``u_holefill.pick1``. The path itself was not read yet, so its cause is open. Reading that path is the next work. The early sign-off and the floorplan check were not read for this run.

@@ -31,7 +31,7 @@ count are still open (table below). Clock tree, routing, GDS and the full sign-o
 | hold at SS and FF, IR drop, DRC, LVS, crossbar track report | see the limits | not run yet | |
 
 The bench and mutant figures come from commit aa4b158. The placement figures come from commit 322c414
-(runs/outline-275.rst); aa4b158 shortens the worst placed paths but has not been placed yet.
+(runs/outline-275.rst). A placement of aa4b158 gave -110.4 ps, with its worst path from scan_en (same record).
 
 ## Tools
 
