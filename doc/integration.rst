@@ -348,8 +348,8 @@ Open items
 The items that are not met yet stand in ``signoff/pending`` with their figures, and the block is not
 signed off.
 
-- Setup at SS in ``func`` misses on 21 endpoints, at the interpolator's cache select and the register
-  request into the configuration crossing.
+- Setup at SS in ``func`` misses on 21 endpoints: 16 at the interpolator's cache select, four in two
+  lanes' ``top_sum`` and one at ``frame_tready``.
 - Slew is over the Liberty limit on 42 pins at SS and 35 at FF.
 - Port registers of ``clk`` spread 71.5 ps at SS, over 5% of the period, so the port budgets of the SDC
   carry that error.

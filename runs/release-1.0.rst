@@ -86,11 +86,14 @@ corners, power (100.5 mW, estimate), ir (2.09%, estimate), constrained, exceptio
      - 101.3 mW, 2.1%
      - 100.5 mW, 2.09%
 
-Setup. The 21 failing endpoints are the interpolator's cache selects (``u_seq.group_x[1]`` to
-``u_vinterp.select_bottom_y[0][10]``) and the register port's request into the configuration crossing
-(``reg_req`` to ``u_cdc.held_*``). The row select of the first pass is now registered, but the column
-entry that ``group_x`` picks still decodes in front of the 36:1 cache select in the same cycle. The next
-change is to register the
+Setup. Sign-off's endpoint list for func at SS (``timing/func/SS/sta.tsv`` of this run) has 21 negative
+endpoints. 16 are the interpolator's cache selects, all from ``u_seq.group_x[1]`` (worst
+``u_vinterp.select_bottom_y[0][10]``, -62.7 ps). Four are ``top_sum`` bits of lanes 5 and 6 from
+``u_gather.lane_fraction_x`` (-7.3 to -0.1 ps), and one is ``frame_tvalid`` into
+``u_frame_in.frame_tready`` (-6.1 ps). An earlier version of this record also named ``reg_req`` into the
+configuration crossing. That was a misreading of the report's ``cfg_clk`` group, whose worst path has
++699 ps. The row select of the first pass is now registered, but the column entry that ``group_x`` picks
+still decodes in front of the 36:1 cache select in the same cycle. The next change is to register the
 column entries from the group counter's next value, as was done for the rows.
 
 Slew. With the 20% margin of 58f9665 the pins over the limit fell from 275 to 42 at SS, but not to zero. The worst
