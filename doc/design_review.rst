@@ -16,6 +16,15 @@ and the sequencer proof of R12, then runs each on a copy of the RTL with a fault
 fails unless that copy fails. The interpolator's column pair, now chosen in stage 2, was only read and
 run through the bench.
 
+The later change that registers the interpolator's column entries from ``group_x_next`` was checked the
+same way and showed no fault in the RTL, but added R13. The entry of each column equals that of the
+indexed read it replaces and ``min(((2x - 7) >> 4) + 1 + c, 17)`` for all 128 values of ``group_x`` (a
+scratch model, not kept), and ``tb/vinterp_entry.sh`` reads every entry through the one-hot select for
+both row parities. The entries equal the decode of ``group_x`` after every edge, because both registers
+load from ``group_x_next``. Under the gated clock this holds because every strip loads a grid row before
+its first group and any open edge reloads the entries, which was argued and not proven. A copy that
+registers the entries from ``group_x`` fails all 11 bench runs on the new assertion.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 27
@@ -135,3 +144,14 @@ run through the bench.
        the proof fails. With the RTL assertion removed, that copy fails all 11 bench runs, and a copy whose
        selects lag ``group_y`` by a second cycle fails 9 of them (all but ``workload`` and
        ``reset_sweep``).
+   * - R13
+     - The clamp of a column entry to 17 acts only for ``group_x`` of 124 to 127, which ``LANES = 6`` and
+       7 reach and the bench at ``LANES = 8`` never does. A copy without the clamp reads 0 for column 2
+       there, yet passes all 11 bench runs and the column-entry proof, whose assertion uses the same
+       function on both sides. Coverage no longer counts the clamp, so nothing flags it.
+     - moderate
+     - No RTL change. A sweep of ``fxe_vinterp`` alone checks all three columns of every ``group_x``, in
+       three orders with random stalls, against the formula for both row parities.
+     - ``tb/vinterp_entry.sh``: it passes on the RTL (1,152 groups) and must fail on the bad copy
+       ``tests/cases/vinterp_entry_clamp_dropped.sh``, with exactly 36 misses at ``group_x`` 124 to 127.
+       ``make vinterp-entry`` runs it in CI and in ``make signoff``.

@@ -44,15 +44,17 @@ Runs
      - both resets together at their minimum lengths from random traffic, with first beats and a request
        waiting, and while idle
 
-The 11 runs take about 9 s of simulation together. Three RTL assertions stand beside them: the 7-cycle
-gather bound in ``fxe_gather``, the depth-test bypass of back-to-back splats in ``fxe_splat``, and in
-``fxe_vinterp`` that no group comes in the cycle after ``group_y`` changes, which the registered row
-selects rely on.
+The 11 runs take about 9 s of simulation together. Four RTL assertions stand beside them: the 7-cycle
+gather bound in ``fxe_gather``, the depth-test bypass of back-to-back splats in ``fxe_splat``, and two in
+``fxe_vinterp``. One checks that no group comes in the cycle after ``group_y`` changes, which the
+registered row selects rely on. The other checks on every group that the registered column entries equal
+the ones decoded from ``group_x``. A copy of the RTL whose entries are registered from ``group_x`` instead
+of ``group_x_next`` stops the geometry run on that assertion.
 
 Proofs
 ------
 
-``make formal`` (tb/formal/run.sh, SymbiYosys with Yices, k-induction) proves three properties of the
+``make formal`` (tb/formal/run.sh, SymbiYosys with Yices, k-induction) proves four properties of the
 units changed after freeze, from any state and with any inputs:
 
 - ``fxe_seq`` issues no group in the cycle after ``group_y`` changes, on every path (line end, strip
@@ -61,10 +63,18 @@ units changed after freeze, from any state and with any inputs:
   the right ``lines_filled``, and holds ``frame_tready`` low in the cycle after every reset cycle,
   assuming from ``fxe_seq`` that a frame start comes with a strip start and ``running`` rises only with one;
 - the carry-save column blend of ``fxe_lane`` equals bits 17:8 of the exact column sum for every pair of
-  14-bit row sums and every 4-bit fraction.
+  14-bit row sums and every 4-bit fraction;
+- with ``fxe_seq`` driving ``fxe_vinterp``, the interpolator's column entries, registered from
+  ``group_x_next``, equal the entries decoded from ``group_x`` on every group, and its row-select
+  assertion holds too. The properties are the interpolator's own two assertions. Both units run on one
+  clock here, so the interpolator's clock gate is not modelled. ``group_x`` changes only on a group or a
+  reset, both of which open the gate, or on a strip start. A strip start comes only after the last group
+  of a line has set ``group_x`` to 0, which we argue from the sequencing and do not prove. The bench
+  assertion covers the gated clock.
 
 Each proof also runs on a bad copy made by a script in tests/cases (``seq_group_after_line``,
-``frame_in_idle_beat_counted``, ``lane_low_carry_dropped``) and must end in a failed assertion there. The
+``frame_in_idle_beat_counted``, ``lane_low_carry_dropped``, ``vinterp_entry_from_group_x``) and must end in
+a failed assertion there. The
 whole lane against the model's formula was not proven (it timed out at 15 minutes), nor the
 interpolator's column pair chosen in stage 2, which rests on the bench. The proofs take about 3 minutes
 and run in CI.
@@ -78,8 +88,8 @@ frozen RTL caught 27 of 30 over all modules and 18 of 20 in control logic, and f
 ``config_capture`` mutant of ``fxe_cdc`` is now caught, since a snapshot that follows the held word no longer
 matches the reset values. Each survivor was applied by hand to a copy of the RTL, and the bench passes on
 every one. We found no legal test at the ports that catches them, for the reasons below, so they stay
-listed. The run on the RTL with the timing changes after freeze (plan, RTL freeze) gave the same 27 of 30
-and 18 of 20, with the same five survivors.
+listed. The runs on the RTL with the timing changes after freeze (plan, RTL freeze), the registered
+column entries included, gave the same 27 of 30 and 18 of 20, with the same five survivors.
 
 .. list-table::
    :header-rows: 1
@@ -124,14 +134,17 @@ branches (98.7%). No input at the ports reaches the five points that they miss, 
      - the vector stream carries block rows 0 to ``H/16 - 1`` only, so ``2 by + 3`` never exceeds ``H/8 + 1``
    * - ``fxe_pix_out.sv`` line 67, a slot kept from the previous group
      - at ``LANES = 8`` every group starts a beat, so no slot lies before its offset
-   * - ``fxe_vinterp.sv`` line 161, cache entry clamped to 17
-     - at ``LANES = 8`` the last group starts at pixel 120, whose cells are entries 15 to 17
    * - ``fxe_reset_sync.sv`` line 18, reset straight from the port
      - acts only with ``scan_mode = 1``, and the specification defines functional use only, with
        ``scan_mode = 0``
 
-The first two are defensive code that no lane count reaches. The pixel packing and cache clamp arms serve
-6 and 7 lanes, which the bench cannot select because it keeps the default parameter. On a scratch copy of
+The first two are defensive code that no lane count reaches. The pixel packing arm and the interpolator's
+clamp of the cache entry to 17 serve 6 and 7 lanes, which the bench cannot select because it keeps the
+default parameter. At ``LANES = 8`` the last group starts at pixel 120, whose cells are entries 15 to 17.
+Since the column entries are registered (plan, RTL freeze), that clamp lies in the function
+``column_entry``, whose branches the coverage count does not instrument. Its exclusion was dropped, and
+the clamp is not measured at all. The run on that RTL reaches 969 of 969 lines and 398 of 398 branches with
+the four remaining exclusions. On a scratch copy of
 the RTL with a default of 6 lanes, outside the project's runs, the 11 runs pass and reach both arms, and the
 first two points stay unreached. Seven lanes were not run. The reset bypass is left to the scan shift
 simulation.

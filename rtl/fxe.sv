@@ -180,6 +180,7 @@ module fxe #(
     logic               issue_room;
     logic               group_valid;
     logic [6:0]         group_x;
+    logic [6:0]         group_x_next;
     logic [11:0]        group_y;
     logic               group_strip_first;
     logic               group_frame_first;
@@ -225,6 +226,7 @@ module fxe #(
         .issue_room        (issue_room),
         .group_valid       (group_valid),
         .group_x           (group_x),
+        .group_x_next      (group_x_next),
         .group_y           (group_y),
         .group_strip_first (group_strip_first),
         .group_frame_first (group_frame_first),
@@ -583,6 +585,7 @@ module fxe #(
         .busy              (interp_busy),
         .group_valid       (group_valid),
         .group_x           (group_x),
+        .group_x_next      (group_x_next),
         .group_y           (group_y),
         .group_strip_first (group_strip_first),
         .group_frame_first (group_frame_first),

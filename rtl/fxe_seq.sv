@@ -48,6 +48,7 @@ module fxe_seq #(
     input  logic               issue_room,
     output logic               group_valid,
     output logic [6:0]         group_x,
+    output logic [6:0]         group_x_next,
     output logic [11:0]        group_y,
     output logic               group_strip_first,
     output logic               group_frame_first,
@@ -172,15 +173,27 @@ module fxe_seq #(
         if (!rst_n || strip_start) begin
             line <= 12'd0;
             group <= 5'd0;
-            group_x <= 7'd0;
             issuing <= 1'b0;
         end else if (group_valid) begin
             issuing <= ~last_group;
             group <= last_group ? 5'd0 : group + 5'd1;
-            group_x <= last_group ? 7'd0 : group_x + 7'(LANES);
             if (last_group)
                 line <= line + 12'd1;
         end
+    end
+
+    // Next value of group_x, reset and hold included. The interpolator registers its column entries from it.
+    always_comb begin
+        if (!rst_n || strip_start)
+            group_x_next = 7'd0;
+        else if (group_valid)
+            group_x_next = last_group ? 7'd0 : group_x + 7'(LANES);
+        else
+            group_x_next = group_x;
+    end
+
+    always_ff @(posedge clk) begin
+        group_x <= group_x_next;
     end
 
     assign group_y = line;

@@ -23,6 +23,7 @@ module fxe_vinterp #(
     // Group from the sequencer
     input  logic                  group_valid,
     input  logic [6:0]            group_x,
+    input  logic [6:0]            group_x_next,
     input  logic [11:0]           group_y,
     input  logic                  group_strip_first,
     input  logic                  group_frame_first,
@@ -125,8 +126,6 @@ module fxe_vinterp #(
     logic               top_macro;
     logic               bottom_macro;
     logic signed [9:0]  offset_x;
-    logic signed [4:0]  cell_base;
-    logic [4:0]         entry [3];
 
     // The bottom row clamps from the last grid row on, that is from y = 8 (rows - 1) + 4. The limit is static
     // for a frame, so it is registered off the configuration snapshot and compared with y directly.
@@ -154,11 +153,55 @@ module fxe_vinterp #(
     end
 
     assign offset_x = signed'({2'b00, group_x, 1'b0}) - 10'sd7;
-    assign cell_base = 5'(offset_x >>> 4);
+
+    // Cache entry of column c for a group at x, one-hot
+    function automatic logic [17:0] column_entry(input logic [6:0] x, input int c);
+        logic signed [9:0] offset;
+        logic [4:0]        entry;
+        offset = signed'({2'b00, x, 1'b0}) - 10'sd7;
+        entry = 5'(offset >>> 4) + 5'd1 + 5'(c);
+        column_entry = 18'd1 << ((entry > 5'd17) ? 5'd17 : entry);
+    endfunction
+
+    // Column entries are registered from group_x_next, the value that group_x takes at this edge, so that the
+    // cache reads see a register on their select. The select is one-hot, which makes each read an AND-OR.
+    logic [2:0][17:0] entry_select;
+
+    always_ff @(posedge clk) begin
+        for (int c = 0; c < 3; c++)
+            entry_select[c] <= column_entry(group_x_next, c);
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n)
+            for (int c = 0; c < 3; c++)
+                assert (!(group_valid && entry_select[c] != column_entry(group_x, c)))
+                    else $error("column entry differs from group_x");
+    end
+
+    // Cache reads
+    logic signed [9:0] read_top_x [3];
+    logic signed [9:0] read_top_y [3];
+    logic signed [9:0] read_bottom_x [3];
+    logic signed [9:0] read_bottom_y [3];
 
     always_comb begin
-        for (int c = 0; c < 3; c++)
-            entry[c] = (5'(cell_base) + 5'd1 + 5'(c) > 5'd17) ? 5'd17 : 5'(cell_base) + 5'd1 + 5'(c);
+        logic [17:0] select;
+        logic [9:0]  mask;
+        for (int c = 0; c < 3; c++) begin
+            select = entry_select[c];
+            read_top_x[c] = '0;
+            read_top_y[c] = '0;
+            read_bottom_x[c] = '0;
+            read_bottom_y[c] = '0;
+            for (int e = 0; e < 18; e++) begin
+                mask = {10{select[e]}};
+                read_top_x[c] = read_top_x[c] | (cache_x[top_macro][e] & mask);
+                read_top_y[c] = read_top_y[c] | (cache_y[top_macro][e] & mask);
+                read_bottom_x[c] = read_bottom_x[c] | (cache_x[bottom_macro][e] & mask);
+                read_bottom_y[c] = read_bottom_y[c] | (cache_y[bottom_macro][e] & mask);
+            end
+        end
     end
 
     logic                  select_valid;
@@ -188,10 +231,10 @@ module fxe_vinterp #(
         select_frame_first <= group_frame_first;
         select_weight_y <= offset_y[3:0];
         for (int c = 0; c < 3; c++) begin
-            select_top_x[c] <= cache_x[top_macro][entry[c]];
-            select_top_y[c] <= cache_y[top_macro][entry[c]];
-            select_bottom_x[c] <= cache_x[bottom_macro][entry[c]];
-            select_bottom_y[c] <= cache_y[bottom_macro][entry[c]];
+            select_top_x[c] <= read_top_x[c];
+            select_top_y[c] <= read_top_y[c];
+            select_bottom_x[c] <= read_bottom_x[c];
+            select_bottom_y[c] <= read_bottom_y[c];
         end
         for (int k = 0; k < LANES; k++) begin
             select_step[k] <= 6'((offset_x + 10'(2 * k)) >>> 4) != 6'(offset_x >>> 4);

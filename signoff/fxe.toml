@@ -45,11 +45,6 @@ text = ["beat_pixels[slot] = earlier_slots[slot] ? previous[slot] : placed[slot]
 reason = "at LANES = 8 every group starts on a beat boundary, so no slot lies before its offset; the arm serves LANES 6 and 7, and a bench does not override parameters"
 
 [[coverage.exclude]]
-module = "fxe_vinterp"
-text = ["entry[c] = (5'(cell_base) + 5'd1 + 5'(c) > 5'd17)"]
-reason = "at LANES = 8 the last group of a line starts at pixel 120, whose three cells are entries 15 to 17, so the clamp to entry 17 never acts; it serves LANES 6 and 7"
-
-[[coverage.exclude]]
 module = "fxe_reset_sync"
 text = ["assign sync_rst_n = scan_mode ? rst_n : second_stage"]
 reason = "the reset bypass acts only with scan_mode = 1, and scan_mode is 0 in functional use, the only use that the specification defines"

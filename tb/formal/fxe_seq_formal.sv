@@ -59,6 +59,7 @@ module fxe_seq_formal (
         .issue_room        (issue_room),
         .group_valid       (group_valid),
         .group_x           (),
+        .group_x_next      (),
         .group_y           (group_y),
         .group_strip_first (),
         .group_frame_first (),
