@@ -246,8 +246,27 @@ leaves the macro as much earlier, which helps the read path. ``cts_post.tcl`` me
 and picks the number of delay buffers in front of each SRAM's own buffer. The gated trees run at 0.55 of
 their SS delay at FF and a buffer chain at about 0.6, so a lead of 40 ps at FF is about 80 ps at SS. Where
 both corners cannot be met, the FF side wins, since a short lead there costs hold buffers at the macro pins
-and a long one at SS only costs input setup slack. ``make clock-report CLOCK_ODB=...`` reports insertion,
-skew, each SRAM's lead and the hold buffers of a database at SS and FF.
+and a long one at SS only costs input setup slack.
+
+Port registers. The port budgets count from the mean clock arrival at the registers, so every register on
+a port path must be clocked within 5% of the period (44.4 ps) of that mean at every corner. A port
+register is a flop that a data input reaches through logic, or one whose output reaches a data output.
+The clock ports, both resets, ``scan_en`` and ``scan_mode`` are left out, and so are the scan inputs of
+the flops, while the last flop of each chain counts through ``scan_out``. On the netlist of release 1.0
+that gives 586 registers on ``clk`` and 50 on ``cfg_clk``, against sign-off's 594 and 50. Balancing
+whole branches leaves some of them outside: the frame input's write enables at the top of the northwest
+arm sit at the end of a 190 um branch, and the output FIFO's entries sit on the first leaves below the
+output gate. After the SRAM clocks, ``cts_post.tcl`` moves them towards the mean in up to four rounds.
+A late register's clock pin goes to the net above its leaf buffer, when that net's driver is within
+40 um, or else to a buffer of its own fed from the nearest ungated net within 80 um that arrives 20 to
+120 ps ahead of the mean. An early group gets a buffer of its own. No move crosses a clock gate. We aim at 30 ps
+at SS, which leaves about 14 ps for extraction and routing. Note that the late write enables gave the
+path from ``frame_tvalid`` to them about 40 ps of useful skew, which this takes back, so that path must
+close in its logic.
+
+``make clock-report CLOCK_ODB=...`` reports insertion, skew, each SRAM's lead, the port registers'
+arrivals against the flop mean with the count outside 5% of the period, and the hold buffers of a
+database at SS and FF.
 
 Internal interfaces
 -------------------
@@ -359,9 +378,9 @@ Changes after freeze
 ^^^^^^^^^^^^^^^^^^^^
 
 The timing reports of the frozen RTL asked for three RTL changes, because sizing alone does not close the
-block at 889 ps, and the placement check of those changes asked for a fourth. None of them changes a port,
-a unit, the cycle in which a result is seen or the 7-cycle gather bound, and the workload still measures
-36.21 cycles a line.
+block at 889 ps, the placement check of those changes asked for a fourth, and run release-1.0 asked for a
+fifth. None of them changes a port of the block, a unit, the cycle in which a result is seen or the 7-cycle
+gather bound, and the workload still measures 36.21 cycles a line.
 
 .. list-table::
    :header-rows: 1
@@ -393,6 +412,15 @@ a unit, the cycle in which a result is seen or the 7-cycle gather bound, and the
        buffer tree ahead of the stage-3 products
      - each lane takes its left column and slope in stage 2 and registers them, so stage 3 starts from
        registers. This adds about 350 flops.
+   * - column entry select (``fxe_seq``, ``fxe_vinterp``)
+     - sign-off of run release-1.0, setup at SS in ``func``, -62.7 ps on 21 endpoints, 16 of them the
+       cache selects ``u_vinterp.select_{top,bottom}_{x,y}`` from ``u_seq.group_x[1]``, worst
+       ``u_vinterp.select_bottom_y[0][10]`` (runs/release-1.0.rst)
+     - the sequencer gives the next value of ``group_x`` as ``group_x_next``, reset and hold included, and
+       the interpolator registers each column's cache entry from it as an 18-bit one-hot select, so each
+       cache read is an AND-OR behind a register. An RTL assertion checks on every group that the
+       registered entries equal the ones decoded from ``group_x``, and a proof covers the two units
+       together (doc/verification.rst). This adds 54 flops.
 
 Placement check of the changed RTL (synthesis through detailed placement, ideal clocks, no setup repair),
 against the frozen RTL's placement (runs/freeze-place.rst, on d05ec54):
@@ -431,3 +459,40 @@ The rtl check of that run found the interpolator's stage-2 registers (``pair_lef
 ``pair_slope_x``, ``pair_slope_y``) under other names in the netlist, because they were declared as
 unpacked arrays. They are packed since, with no change of function, and the rtl check passes on the
 netlist of the packed RTL. This is a naming change and it has not been taken to GDS.
+
+Global-route check of the changed RTL. We took the RTL with the registered column entries through
+synthesis, floorplan, placement, clock tree and global route with its repair (``make grt``, 4 threads),
+and read setup at SS from the global-route database with its estimated parasitics. The synthesized RTL
+wrote the one-hot mask of the cache reads as a replication, which Icarus rejects, so the committed RTL
+forms it through a local variable. A Yosys equivalence check showed the two interpolators equal, and the
+global route was not repeated on the committed text.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at global route, setup at SS
+     - release-1.0
+     - changed RTL
+   * - WNS
+     - -34.9 ps
+     - -37.7 ps
+   * - TNS, endpoints
+     - 4 endpoints
+     - -96.4 ps, 11 endpoints
+   * - worst path
+     - ``frame_tvalid`` to ``u_frame_in.frame_tready``
+     - ``frame_tvalid`` to ``u_frame_in.frame_tready``
+   * - worst cache select (``u_vinterp.select_*``)
+     - not read
+     - +145.8 ps (``select_top_x[0][23]``)
+   * - overflow, hold buffers
+     - 0, 297
+     - 0, 334 (hold +10.0 ps)
+
+The cache selects left the list of failing endpoints. What is left is ``frame_tready`` (-37.7 ps), the
+grid band owner ``u_seq.owner[2]`` and ``owner[1]`` (-19.6 and -17.3 ps, from ``u_seq.group_y[2]`` through
+the row comparisons of ``load_need``, with four hold buffers on its start and 60 ps of clock skew),
+interpolator stage-3 and stage-1 registers (``issue_vx[38]`` -8.9 ps, ``column_blend_x[1][13]`` -4.5 ps
+and four more down to -0.6 ps) and two lane sums (-0.2 ps and below). None of these paths passes through
+the changed logic. This is a global-route estimate, and the change has not been taken through detailed
+routing or sign-off.

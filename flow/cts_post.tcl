@@ -476,6 +476,216 @@ foreach sram $sram_names {
 }
 global_connect
 
+# PORT REGISTERS
+# Sign-off holds every register on a port path within 5% of the period (44.4 ps) of the mean arrival at
+# the registers, at every corner. The builder balances whole branches, so single leaves at the far ends
+# of the arms come out up to 70 ps late, and leaves of the output gate near its root up to 50 ps early.
+# Each round moves a late register's clock pin to the net above its leaf buffer, which takes one buffer
+# out of its path, and puts an early group behind a buffer of its own. Moves stay below the register's
+# clock gate. The aim is 30 ps at SS, which leaves room for extraction.
+proc sequential {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isBlock] || [$master findMTerm CLK] ne "NULL"}]
+}
+
+# Flops that a data input reaches through logic, or whose output reaches a data output
+set port_flops {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in {clk cfg_clk rst_n cfg_rst_n scan_en scan_mode} || [$bterm getNet] eq "NULL"} continue
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set todo [list [$bterm getNet]]
+    set seen {}
+    while {[llength $todo]} {
+        set net [lindex $todo end]
+        set todo [lrange $todo 0 end-1]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[sequential $inst]} {
+                if {!$input || [[$iterm getMTerm] getName] ni {SE SI}} { dict set port_flops [$inst getName] $inst }
+                continue
+            }
+            foreach other [$inst getITerms] {
+                if {$input ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
+                if {[$other getNet] ne "NULL"} { lappend todo [$other getNet] }
+            }
+        }
+    }
+}
+set port_clock_pins {}
+foreach inst [dict values $port_flops] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$inst getMaster] eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set net [$clock_pin getNet]
+    if {[ungated $net] || [ungated_source $net]} { lappend port_clock_pins $clock_pin }
+}
+if {![llength $port_clock_pins]} {
+    utl::error FLW 939 "No port register on clk"
+}
+
+# Mean arrival per corner at every clk flop
+proc clock_means {} {
+    set sums {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+        set net [$clock_pin getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        if {![ungated $net] && ![ungated_source $net]} continue
+        dict for {corner time} [corner_arrivals [sta::find_pin [$clock_pin getName]]] { dict lappend sums $corner $time }
+    }
+    set means {}
+    dict for {corner times} $sums { dict set means $corner [mean $times] }
+    return $means
+}
+
+# Offsets from the mean per corner, and the worst of them
+proc port_offsets {pins means} {
+    set offsets {}
+    foreach clock_pin $pins {
+        set arrivals [corner_arrivals [sta::find_pin [$clock_pin getName]]]
+        set entry {}
+        dict for {corner mean} $means {
+            if {[dict exists $arrivals $corner]} { dict set entry $corner [expr {[dict get $arrivals $corner] - $mean}] }
+        }
+        dict set offsets $clock_pin $entry
+    }
+    return $offsets
+}
+
+proc port_summary {offsets limit} {
+    set outside 0
+    set text {}
+    foreach entry [dict values $offsets] {
+        set beyond 0
+        dict for {corner offset} $entry {
+            if {abs($offset) > $limit} { set beyond 1 }
+            dict lappend extremes $corner $offset
+        }
+        incr outside $beyond
+    }
+    dict for {corner values} $extremes {
+        lappend text [format "%s %+.1f to %+.1f ps" $corner [expr {[tcl::mathfunc::min {*}$values] * 1e12}] \
+            [expr {[tcl::mathfunc::max {*}$values] * 1e12}]]
+    }
+    return [list $outside [join $text {, }]]
+}
+
+proc centre {pins} {
+    set x 0
+    set y 0
+    foreach clock_pin $pins {
+        lassign [location [$clock_pin getInst]] pin_x pin_y
+        set x [expr {$x + $pin_x / double([llength $pins])}]
+        set y [expr {$y + $pin_y / double([llength $pins])}]
+    }
+    return [list $x $y]
+}
+
+# Ungated clock nets that a buffer drives, as sources for late flops
+set direct_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq $::clock_port_net} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    if {[ungated $net]} { lappend direct_nets $net }
+}
+
+set port_limit 30e-12
+set port_reach [expr {40 * $dbu}]
+set fed 0
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set port_means [clock_means]
+set offsets [port_offsets $port_clock_pins $port_means]
+lassign [port_summary $offsets $port_limit] outside text
+utl::info FLW 938 "[llength $port_clock_pins] port registers on clk, $outside beyond 30 ps of the flop mean: $text"
+
+set lifted 0
+set delayed 0
+for {set round 0} {$round < 4 && $outside} {incr round} {
+    set late {}
+    set early {}
+    dict for {clock_pin entry} $offsets {
+        set worst 0.0
+        dict for {corner offset} $entry {
+            if {abs($offset) > abs($worst)} { set worst $offset }
+        }
+        if {$worst > $port_limit} { dict lappend late [$clock_pin getNet] $clock_pin }
+        if {$worst < -$port_limit} { dict lappend early [$clock_pin getNet] $clock_pin }
+    }
+
+    # Late: up past the leaf buffer, never past a clock gate. Where the net above runs far off, as on the
+    # long branch to the top of the northwest arm, an ungated flop takes a buffer of its own from the
+    # nearest ungated net within 80 um that arrives 20 to 120 ps ahead of the mean at SS. Delay buffers
+    # in the next rounds take up what it brings too early.
+    dict for {net pins} $late {
+        lassign [centre $pins] x y
+        set driver [net_driver $net]
+        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set upstream [[[$driver getInst] findITerm A] getNet]
+            set above [net_driver $upstream]
+            if {$above ne "NULL"} {
+                lassign [location [$above getInst]] above_x above_y
+                if {abs($above_x - $x) + abs($above_y - $y) < $port_reach} {
+                    foreach clock_pin $pins {
+                        $clock_pin disconnect
+                        $clock_pin connect $upstream
+                        incr lifted
+                    }
+                    continue
+                }
+            }
+        }
+        set source ""
+        if {[ungated $net]} {
+            foreach candidate $direct_nets {
+                if {$candidate eq $net} continue
+                set driver [net_driver $candidate]
+                lassign [location [$driver getInst]] driver_x driver_y
+                set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+                if {$distance >= 2 * $port_reach || ($source ne "" && $distance >= $source_distance)} continue
+                set arrivals [corner_arrivals [sta::find_pin [$driver getName]]]
+                if {![dict exists $arrivals slow]} continue
+                set ahead [expr {[dict get $port_means slow] - [dict get $arrivals slow]}]
+                if {$ahead < 20e-12 || $ahead > 120e-12} continue
+                set source $candidate
+                set source_distance $distance
+            }
+        }
+        if {$source eq ""} {
+            utl::warn FLW 937 "[llength $pins] late port registers on [$net getName] have no clock net near them to move to"
+            continue
+        }
+        set buffer [new_buffer "port_feed_[incr fed]_clk" BUFx12_ASAP7_75t_L $x $y $source]
+        foreach clock_pin $pins {
+            $clock_pin disconnect
+            $clock_pin connect [[$buffer findITerm Y] getNet]
+        }
+    }
+
+    # Early: a buffer of their own, at their centre
+    dict for {net pins} $early {
+        lassign [centre $pins] x y
+        set buffer [new_buffer "port_delay_[incr delayed]_clk" BUFx12_ASAP7_75t_L $x $y $net]
+        foreach clock_pin $pins {
+            $clock_pin disconnect
+            $clock_pin connect [[$buffer findITerm Y] getNet]
+        }
+    }
+
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set port_means [clock_means]
+    set offsets [port_offsets $port_clock_pins $port_means]
+    lassign [port_summary $offsets $port_limit] outside text
+    utl::info FLW 936 "Round [expr {$round + 1}]: $lifted clock pins lifted, $fed feed and $delayed delay buffers, $outside beyond 30 ps: $text"
+}
+utl::info FLW 935 "Port registers after balancing: $outside beyond 30 ps of the flop mean, $text"
+global_connect
+
 # PORT BUDGETS
 # The port budgets count from the mean arrival of the built tree, so the SDC is read again
 source $::env(FXE_SDC)

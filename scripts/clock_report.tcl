@@ -119,6 +119,86 @@ if {[dict exists $clock_pins ""]} {
     error_line "[llength [dict get $clock_pins {}]] flops have no propagated clock arrival"
 }
 
+# PORT REGISTERS
+# A port register is a flop that a data input reaches through logic, or one whose output reaches a
+# data output. The walk follows the netlist from every port but the clocks, the resets and the scan
+# enable and test mode, which enter no port budget. Each must be clocked within 5% of its clock's
+# period of the mean arrival at the flops of that clock, at every corner, since the port budgets count
+# from that mean.
+set port_misses 0
+set excluded_ports {clk cfg_clk rst_n cfg_rst_n scan_en scan_mode}
+
+proc sequential {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isBlock] || [$master findMTerm CLK] ne "NULL"}]
+}
+
+set port_registers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in $excluded_ports || [$bterm getNet] eq "NULL"} continue
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set todo [list [$bterm getNet]]
+    set seen {}
+    while {[llength $todo]} {
+        set net [lindex $todo end]
+        set todo [lrange $todo 0 end-1]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[sequential $inst]} {
+                # The scan pins of a flop are no data path of a port
+                if {!$input || [[$iterm getMTerm] getName] ni {SE SI}} { dict set port_registers [$inst getName] 1 }
+                continue
+            }
+            foreach other [$inst getITerms] {
+                if {$input ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
+                if {[$other getNet] ne "NULL"} { lappend todo [$other getNet] }
+            }
+        }
+    }
+}
+
+set port_arrivals {}
+foreach name [dict keys $port_registers] {
+    set iterm [[$block findInst $name] findITerm CLK]
+    if {$iterm eq "NULL"} continue
+    set pin [sta::find_pin [$iterm getName]]
+    set key [get_full_name $pin]
+    if {![dict exists $flop_arrival $key]} continue
+    set clock [clock_of $pin]
+    dict lappend port_arrivals $clock [list [dict get $flop_arrival $key] $name]
+}
+foreach clock {clk cfg_clk} {
+    if {![dict exists $port_arrivals $clock]} {
+        error_line "no port register on $clock"
+        continue
+    }
+    set port_window [expr {0.05 * [[sta::find_clock $clock] period]}]
+    set times [lmap pin [dict get $clock_pins $clock] {dict get $flop_arrival [get_full_name $pin]}]
+    set flop_mean [mean $times]
+    set worst 0.0
+    set worst_name ""
+    set outside 0
+    set entries [dict get $port_arrivals $clock]
+    foreach entry $entries {
+        lassign $entry time name
+        set offset [expr {$time - $flop_mean}]
+        if {abs($offset) > $port_window} { incr outside }
+        if {abs($offset) > abs($worst)} {
+            set worst $offset
+            set worst_name [string map {\\ {}} $name]
+        }
+    }
+    set port_times [lmap entry $entries {lindex $entry 0}]
+    set passed [expr {$outside == 0}]
+    if {!$passed} { incr port_misses }
+    puts [format "%-4s port registers %-8s %4d, %s to %s ps against a flop mean of %s, widest %+.1f ps (%s), %d outside %s ps" \
+        [expr {$passed ? "ok" : "MISS"}] $clock [llength $entries] [ps [tcl::mathfunc::min {*}$port_times]] \
+        [ps [tcl::mathfunc::max {*}$port_times]] [ps $flop_mean] [expr {$worst * 1e12}] $worst_name $outside [ps $port_window]]
+}
+
 # SRAM LEAD
 # Lead of each SRAM's clock over the flops that drive its inputs: their mean arrival minus the SRAM's
 # latest clock pin, and the same against the earliest of them. The plan asks 30 to 60 ps over the mean.
@@ -198,8 +278,8 @@ if {$errors} {
     puts "clock_report failed: $errors errors, $misses SRAM leads outside 30 to 60 ps"
     exit 1
 }
-if {$misses} {
-    puts "clock_report: $misses of $srams SRAM leads outside 30 to 60 ps"
+if {$misses || $port_misses} {
+    puts "clock_report: $misses of $srams SRAM leads outside 30 to 60 ps, port registers outside the window on $port_misses clocks"
     exit 1
 }
-puts "clock_report passed: $srams SRAM leads within 30 to 60 ps"
+puts "clock_report passed: $srams SRAM leads within 30 to 60 ps, port registers within 5% of the period"
