@@ -17,7 +17,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/fxe/base
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 
-.PHONY: ci ci-rtl ci-flow formal bench function synth floorplan place cts grt route gds signoff flow-ci check-floorplan test-check-floorplan check-layout test-check-layout reset-xstate reset-xstate-netlist test-reset-xstate scan-netlist scan-shift test-scan-shift route-trial timing-report place-picture
+.PHONY: ci ci-rtl ci-flow formal vinterp-entry bench function synth floorplan place cts grt route gds signoff flow-ci check-floorplan test-check-floorplan check-layout test-check-layout reset-xstate reset-xstate-netlist test-reset-xstate scan-netlist scan-shift test-scan-shift route-trial timing-report place-picture
 
 # FLOW
 synth:
@@ -52,10 +52,12 @@ signoff: gds
 	$(MAKE) test-check-layout || status=1; \
 	$(MAKE) clock-report CLOCK_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) test-clock-report CLOCK_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) test-eco || status=1; \
 	$(MAKE) check-floorplan FXE_CHECK_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) scan-shift SCAN_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) test-scan-shift SCAN_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) formal || status=1; \
+	$(MAKE) vinterp-entry || status=1; \
 	$(MAKE) reset-xstate || status=1; \
 	$(MAKE) reset-xstate-netlist || status=1; \
 	$(MAKE) test-reset-xstate || status=1; \
@@ -87,6 +89,7 @@ ci: ci-rtl ci-flow
 ci-rtl:
 	$(MAKE) function
 	$(MAKE) formal
+	$(MAKE) vinterp-entry
 	$(MAKE) reset-xstate
 	$(MAKE) test-reset-xstate
 
@@ -98,8 +101,14 @@ function:
 	signoff run signoff/fxe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
 # Proofs of the units changed after freeze, each with its bad copy
+FORMAL_WORK ?= $(CURDIR)/build/formal
+
 formal:
-	tb/formal/run.sh $(CURDIR)/build/formal
+	tb/formal/run.sh $(FORMAL_WORK)
+
+# The interpolator's column entries for every group position, with the bad copy that drops the clamp
+vinterp-entry:
+	tb/vinterp_entry.sh $(CURDIR)/build/vinterp_entry
 
 bench:
 	signoff run signoff/fxe.toml --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
@@ -151,6 +160,28 @@ test-check-layout:
 		echo "check_layout rejected $$case on $$item, as it must"; \
 	done
 
+# ECO CHECK
+# The ECO stage must stop on a routed copy whose SLVT masters are a site wider than their LVT twins, and on
+# one without signal wires, each with its own message. Each copy runs the fill step as a flow variant.
+ECO_ODB ?= $(FLOW_RESULTS)/5_2_route.odb
+ECO_CASES = eco_wide_twin:FLW-0990 layout_no_wires:FLW-0993
+
+.PHONY: test-eco
+
+test-eco:
+	for entry in $(ECO_CASES); do \
+		case=$${entry%%:*}; message=$${entry#*:}; variant=$(dir $(FLOW_RESULTS))$$case; \
+		mkdir -p $$variant; cp $(FLOW_RESULTS)/5_1_grt.sdc $$variant/; \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/$$case.tcl RUN_LOG_NAME_STEM=$$case \
+			FXE_CHECK_ODB=$(ECO_ODB) FXE_BAD_ODB=$$variant/5_2_route.odb || exit 1; \
+		if $(ORFS) FLOW_VARIANT=$$case do-5_3_fillcell > $$variant/eco.txt 2>&1; then \
+			echo "the ECO stage passed $$case"; exit 1; \
+		fi; \
+		grep "ERROR $$message" $$variant/eco.txt || \
+			{ tail -5 $$variant/eco.txt; echo "the ECO stage failed $$case, but not with $$message"; exit 1; }; \
+		echo "the ECO stage rejected $$case, as it must"; \
+	done
+
 # CLOCK REPORT
 # Insertion, skew, SRAM leads and hold buffers of a database after the tree, one corner a session:
 # make clock-report CLOCK_ODB=...
@@ -169,6 +200,8 @@ clock-report:
 
 # The report must fail on a copy whose SRAM clock pins are cut off the tree, and name the SRAM
 CLOCK_BAD_ODB = $(FLOW_WORK)/tests/clock_no_sram_clock.odb
+# and on one with a port register clocked over 100 ps late
+CLOCK_LATE_ODB = $(FLOW_WORK)/tests/clock_late_port_register.odb
 
 test-clock-report:
 	mkdir -p $(dir $(CLOCK_BAD_ODB))
@@ -182,6 +215,16 @@ test-clock-report:
 	grep -q '^ERROR u_lb_bank3.u_macro has no clock pin that clk reaches' $(FLOW_WORK)/tests/clock_no_sram_clock.txt || \
 		{ echo "clock_report failed, but not on the SRAM without a clock"; exit 1; }
 	echo "clock_report rejected the SRAMs without a clock, as it must"
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/clock_late_port_register.tcl RUN_LOG_NAME_STEM=clock_late_port_register \
+		FXE_CHECK_ODB=$(CLOCK_ODB) FXE_BAD_ODB=$(CLOCK_LATE_ODB) > $(FLOW_WORK)/tests/clock_late_port_register.log
+	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) clock-report CLOCK_ODB=$(CLOCK_LATE_ODB) CLOCK_CORNERS=slow \
+		> $(FLOW_WORK)/tests/clock_late_port_register.txt 2>&1; then \
+		echo "clock_report passed a late port register"; exit 1; \
+	fi
+	flop=$$(sed -n 's/^Put twelve buffers ahead of \(.*\) in .*/\1/p' $(FLOW_WORK)/tests/clock_late_port_register.log | tr -d '\\'); \
+	grep '^MISS port registers clk ' $(FLOW_WORK)/tests/clock_late_port_register.txt | grep -F "($$flop)" || \
+		{ echo "clock_report failed, but not on the late port register $$flop"; exit 1; }
+	echo "clock_report rejected the late port register, as it must"
 
 # FOUR-STATE RESET
 # The RTL run is the check; the run on the synthesized netlist also catches what an X in an RTL if hides

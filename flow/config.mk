@@ -74,6 +74,12 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
 
+# ECO
+# Vt swaps on the routed database ahead of the fillers. A flavor has the size and pins of its twin, so the
+# routing stays as it is. The flow drops HOLD_SLACK_MARGIN after global routing, so the ECO reads it here.
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
+export FXE_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_pre.tcl
 export SKIP_REPORT_METRICS = 1
