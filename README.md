@@ -20,8 +20,16 @@ Release 1.0 (tag v1.0) is the block that `make signoff` built from a clean clone
 command (runs/release-1.0.rst). Only SIGNOFF PASS counts as signed off, and that run gave SIGNOFF FAIL:
 24 checks passed, `clocks` failed, and `slack`, `electrical` and `rtl` are open. The hand-off views are
 made from its final database by `make views`. Each open item stands in [signoff/pending](signoff/pending)
-with its figure and cause. The commit after v1.0 packs the interpolator's register arrays, which clears
-the rtl check on its netlist; it has not been taken to GDS.
+with its figure and cause.
+
+Changes after v1.0, not yet taken through `make signoff` (doc/plan.rst):
+
+| change | what it was judged on | figure |
+|---|---|---|
+| interpolator register arrays packed (d0381ac) | rtl check on its netlist | 7 of 7 |
+| column entries registered from the sequencer's `group_x_next` (6b39dbb) | global route, setup at SS | the 16 cache-select endpoints at +145.8 ps; WNS -37.7 ps (`frame_tvalid` to `frame_tready`) |
+| port registers balanced in the tree step (fb33037) | tree step on the release-1.0 placement | 0 of 586 beyond 30 ps at SS and FF (was 85 beyond 44.4 ps); setup after the tree -76.9 ps at `u_frame_in.lb_write[3]`, which lost its late clock |
+| ECO stage of Vt swaps before the fillers (9d4b5ec) | the routed release-1.0 block | setup at SS -62.7 ps (21) to -1.7 ps (1), slew pins 42 to 24 at SS and 35 to 30 at FF, hold unchanged |
 
 Every figure below comes from run release-1.0. Figures that rest on the typical-only SRAM views are
 estimates.
@@ -50,8 +58,10 @@ estimates.
 | scan chains | 8 on clk, 1 on cfg_clk | 8 x 1,619-1,620 and 138, all shift | met |
 | control outputs known after reset (four-state) | no X | passed on RTL and netlist | met |
 
-The ECO stage on the routed database is not in the flow yet, because its detailed routing did not
-converge (runs/release-1.0.rst), so the slew and setup misses are what routing left.
+In release 1.0 the ECO stage was not in the flow, so its slew and setup misses are what routing left. The
+stage now in the flow swaps cells between Vt flavors of the same footprint and adds no buffer or wire.
+The slew pins that remain on the release block hang on two buffers that are already SLVT, and need a
+buffer or a larger cell with new routing, which the stage does not do yet.
 
 ### Crossbar track use
 
