@@ -31,6 +31,12 @@ Changes after v1.0, not yet taken through `make signoff` (doc/plan.rst):
 | port registers balanced in the tree step (fb33037) | tree step on the release-1.0 placement | 0 of 586 beyond 30 ps at SS and FF (was 85 beyond 44.4 ps); setup after the tree -76.9 ps at `u_frame_in.lb_write[3]`, which lost its late clock |
 | ECO stage of Vt swaps before the fillers (9d4b5ec) | the routed release-1.0 block | setup at SS -62.7 ps (21) to -1.7 ps (1), slew pins 42 to 24 at SS and 35 to 30 at FF, hold unchanged |
 
+All of them together, in run post-1.0-grt (runs/post-1.0-grt.rst: `make signoff` on a clean clone of
+9d4b5ec, stopped during detailed routing): after the tree, setup at SS -0.3 ps and 3,181 hold buffers
+(release 1.0: -33.7 ps and 3,735), port registers -27.3 to +36.5 ps from the flop mean at SS and -26.9
+to +39.6 ps at FF. At global route, 0 overflow, setup +0.2 ps at SS with no failing endpoint and hold
++10.0 ps. These are estimates before routing, and no sign-off figure exists for this commit yet.
+
 Every figure below comes from run release-1.0. Figures that rest on the typical-only SRAM views are
 estimates.
 
