@@ -2,8 +2,8 @@ post-1.0-grt
 ============
 
 ``make signoff NUM_CORES=8 SIGNOFF_CORES=10`` on a clean clone of commit 9d4b5ec with an empty build
-folder, started at 15:30 UTC on 2026-12-24 and stopped during detailed routing. It has no routed, extracted
-or sign-off figure. It judges, at the tree step and at global route, the three changes after release 1.0
+folder, started at 15:30 UTC on 2026-12-24 and stopped at 16:13 during detailed routing (its first iteration,
+20% done with 0 violations). It has no routed, extracted or sign-off figure. It judges, at the tree step and at global route, the three changes after release 1.0
 taken together: the column entries registered from ``group_x_next`` (6b39dbb), the port registers
 balanced in the tree step (fb33037) and the packed interpolator arrays (d0381ac). The ECO stage of
 9d4b5ec runs after detailed routing, so this run does not reach it.
