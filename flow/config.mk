@@ -72,6 +72,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# Design repair once more after the global-route step's timing repair, which left slew over the margin
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
 
 # ECO
