@@ -354,6 +354,9 @@ if {$slvt_after > $slvt_limit} {
     utl::error FLW 999 [format "SLVT share %.1f%% is over the limit of %s%%" $slvt_after $slvt_limit]
 }
 
+# ROUTED REPAIR
+source [file join [file dirname [info script]] eco_route.tcl]
+
 # REPORT
 lassign [fxe_eco::timing slow max] worst total count setup_ends
 set lines $fxe_eco::report
