@@ -268,6 +268,31 @@ close in its logic.
 arrivals against the flop mean with the count outside 5% of the period, and the hold buffers of a
 database at SS and FF.
 
+Repair and ECO
+--------------
+
+Slew. Repair keeps 20% of Liberty's slew and capacitance limits in hand (``SLEW_MARGIN``, ``CAP_MARGIN``).
+The global-route step repairs slew first and timing after, and timing repair can leave a net over the
+margin again: on the global route of 9d4b5ec two nets read up to 291.9 ps at SS. ``grt_post.tcl`` runs
+design repair once more after it, on global-route parasitics, and writes the worst slew at SS and FF to
+``grt_slew.rpt``. In run post-1.0-signoff one net that global route read under 256 ps still came out
+at 323.8 ps after extraction (a BUFx5 driving loads about 60 um away), so the margin does not cover every
+net's wire.
+
+ECO stage. After detailed routing and before the fillers, ``eco.tcl`` extracts the routed block in a
+session of its own and reads the SPEF at SS and FF. It first swaps cells between Vt flavors of the same
+footprint, which needs no new wire: the cells of each failing setup path at SS, and the driver of each pin
+over the slew limit, get their fastest flavor, as long as the SLVT share stays under 28%, and a swap that
+leaves a hold path under ``HOLD_SLACK_MARGIN`` is undone. An audit stops the stage if any swap changed a
+size, a pin or the instance count. What no swap can mend goes to ``eco_route.tcl``: each hold endpoint
+that misses at SS or FF gets buffers in front of it, one at a time until it has the hold margin at both
+corners (a buffer that makes setup negative is taken out), and a net whose loads are over the slew limit
+with a driver already at its fastest flavor gets a buffer that drives its far loads, if their paths keep
+30 ps of setup. The new cells are legalized with every other cell locked, the nets whose pins changed
+lose their wires, and global and detailed routing run again; the detailed router keeps the wires of
+every other net. The stage stops if a net is left without wires or the router leaves a violation, then
+extracts again and writes ``eco.rpt`` with the figures before the swaps, after them and after routing.
+
 Internal interfaces
 -------------------
 

@@ -6,7 +6,7 @@ hole filler, a bilinear vector interpolator, a gather crossbar over eight line-b
 bilinear RGB lanes. It is hardened as one flat ASAP7 block at 1.125 GHz with ten SRAM macros, in an
 L-shaped outline whose northeast quarter belongs to the compositor.
 
-<img src="runs/release-1.0-route.png" alt="routed block" width="320">
+<img src="runs/post-1.0-signoff-route.png" alt="routed block" width="320">
 
 The specification is [doc/interface.rst](doc/interface.rst), the implementation plan with its floorplan,
 clock tree and RTL freeze is [doc/plan.rst](doc/plan.rst), the review of the plan is
@@ -14,31 +14,31 @@ clock tree and RTL freeze is [doc/plan.rst](doc/plan.rst), the review of the pla
 and the notes for the SoC integrator are [doc/integration.rst](doc/integration.rst). Runs and their records
 are in [runs/](runs/).
 
-## Status: release 1.0, not signed off
+## Status: not signed off
 
-Release 1.0 (tag v1.0) is the block that `make signoff` built from a clean clone of commit a2ffb00 in one
-command (runs/release-1.0.rst). Only SIGNOFF PASS counts as signed off, and that run gave SIGNOFF FAIL:
-24 checks passed, `clocks` failed, and `slack`, `electrical` and `rtl` are open. The hand-off views are
-made from its final database by `make views`. Each open item stands in [signoff/pending](signoff/pending)
-with its figure and cause.
+Release 1.0 (tag v1.0) is the block that `make signoff` built from a clean clone of commit a2ffb00
+(runs/release-1.0.rst); its hand-off views are made by `make views`. It gave SIGNOFF FAIL.
 
-Changes after v1.0, not yet taken through `make signoff` (doc/plan.rst):
+The latest whole run is post-1.0-signoff (runs/post-1.0-signoff.rst): `make signoff` as one command on a
+clean clone of commit a975cde, with every change below except the last. It gave SIGNOFF FAIL too: 24 checks
+passed, setup is met at every corner, and the rtl check and the port registers now pass (their two checks
+failed only because their rows in signoff/pending had nothing left to cover; the rows are gone). Open are
+hold on two endpoints behind scan inputs (-9.3 ps at SS) and slew on four pins of one net (323.8 ps
+against 320 ps). Each open item stands in [signoff/pending](signoff/pending) with its figure and cause.
+
+Changes after v1.0 (doc/plan.rst):
 
 | change | what it was judged on | figure |
 |---|---|---|
-| interpolator register arrays packed (d0381ac) | rtl check on its netlist | 7 of 7 |
-| column entries registered from the sequencer's `group_x_next` (6b39dbb) | global route, setup at SS | the 16 cache-select endpoints at +145.8 ps; WNS -37.7 ps (`frame_tvalid` to `frame_tready`) |
-| port registers balanced in the tree step (fb33037) | tree step on the release-1.0 placement | 0 of 586 beyond 30 ps at SS and FF (was 85 beyond 44.4 ps); setup after the tree -76.9 ps at `u_frame_in.lb_write[3]`, which lost its late clock |
-| ECO stage of Vt swaps before the fillers (9d4b5ec) | the routed release-1.0 block | setup at SS -62.7 ps (21) to -1.7 ps (1), slew pins 42 to 24 at SS and 35 to 30 at FF, hold unchanged |
+| interpolator register arrays packed (d0381ac) | rtl check, run post-1.0-signoff | 7 of 7 items |
+| column entries registered from the sequencer's `group_x_next` (6b39dbb) | run post-1.0-signoff | setup at SS +6.4 ps (release 1.0: -62.7 ps on 21 endpoints) |
+| port registers balanced in the tree step (fb33037) | run post-1.0-signoff | widest +34.0 ps from the flop mean at SS and +38.7 ps at FF, within 44.4 ps (release 1.0: 71.5 ps) |
+| ECO stage of Vt swaps before the fillers (9d4b5ec) | the routed release-1.0 block; run post-1.0-signoff | release 1.0: setup -62.7 ps to -1.7 ps; post-1.0-signoff: 2 swaps, slew pins 8 to 4 at SS |
+| design repair again after the global-route step's timing repair (a975cde) | global route of 9d4b5ec; run post-1.0-signoff | worst slew at global route 291.9 to 255.8 ps at SS; slew pins after routing 42 / 16 / 35 (SS / TT / FF) in release 1.0, 4 / 0 / 0 |
+| routed repair in the ECO stage: hold buffers, a buffer for far loads over the slew limit, rerouting (21711bd) | not yet through a whole run | - |
 
-All of them together, in run post-1.0-grt (runs/post-1.0-grt.rst: `make signoff` on a clean clone of
-9d4b5ec, stopped during detailed routing): after the tree, setup at SS -0.3 ps and 3,181 hold buffers
-(release 1.0: -33.7 ps and 3,735), port registers -27.3 to +36.5 ps from the flop mean at SS and -26.9
-to +39.6 ps at FF. At global route, 0 overflow, setup +0.2 ps at SS with no failing endpoint and hold
-+10.0 ps. These are estimates before routing, and no sign-off figure exists for this commit yet.
-
-Every figure below comes from run release-1.0. Figures that rest on the typical-only SRAM views are
-estimates.
+Every figure below comes from run post-1.0-signoff (commit a975cde). Figures that rest on the typical-only
+SRAM views are estimates.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -46,39 +46,38 @@ estimates.
 | cycles per strip line (workload, 256 lines) | at most 40 | 36.21 | met |
 | line and branch coverage | 90% each | 100% and 100%, five points excluded with reasons | met |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (5 survivors, doc/verification.rst) | met |
-| setup at SS, `func` | 0 | -62.7 ps, 21 endpoints | open |
-| setup at TT and FF, and in `shift` | 0 | +93.7 ps, +147.6 ps, +358.6 ps | met |
-| hold, both modes, every corner | 0 | +3.2 ps at FF | met |
-| slew | Liberty's 320 ps | 42 pins over at SS, 16 at TT, 35 at FF | open |
-| port register skew | 5% of the period (44.4 ps) | 71.5 ps at SS | failed |
-| netlist matches the RTL (rtl) | every register | 80 registers differ by name | open |
+| setup, both modes, every corner | 0 | +6.4 ps at SS in func; +124.9 ps TT, +167.0 ps FF; +335.4 ps in shift | met |
+| hold, both modes, every corner | 0 | -9.3 ps at SS, -3.0 ps at TT, -1.1 ps at FF, 2 endpoints (scan_in[3], scan_in[1]) | open |
+| slew | Liberty's 320 ps | 4 pins over at SS (323.8 ps), none at TT or FF | open |
+| port registers against the mean arrival | 5% of the period (44.4 ps) | +34.0 ps at SS, +38.7 ps at FF | met |
+| netlist matches the RTL (rtl) | every register | 7 of 7 items | met |
 | equivalence, DRC, LVS, routing | kit deck, no error beyond a stock block's | passed, 0 DRC and 0 router violations | met |
 | die area (outline) | at most 75,846 um2 | 75,845 um2, 275.40 um box with the NE quarter left out | met |
-| placed cells | 100,000 planned | 102,945 (97,350 synthesized) | met (size check) |
-| utilization over the L | 46% at the start | 46.2% at the start, 48.0% routed | met |
-| SLVT share | at most 28% of cells | 7.1% | met |
-| workload power (estimate) | | 100.5 mW, 55.8 mW in the macros | |
-| static IR drop per rail (estimate) | 3% | 2.09% | met |
-| clock insertion and skew at the flops | 400 and 60 ps at SS (doc/plan.rst) | 447.0 and 122.8 ps | open |
-| SRAM clock lead | 30 to 60 ps | 25.7 to 83.3 ps at SS, -5.2 to 41.3 ps at FF | open |
-| scan chains | 8 on clk, 1 on cfg_clk | 8 x 1,619-1,620 and 138, all shift | met |
+| placed cells | 100,000 planned | 101,862 (96,618 synthesized) | met (size check) |
+| utilization over the L | 46% at the start | 46.3% at the start, 48.1% routed | met |
+| SLVT share | at most 28% of cells | 6.3% | met |
+| workload power (estimate) | | 100.1 mW, 55.8 mW in the macros | |
+| static IR drop per rail (estimate) | 3% | 2.11% | met |
+| clock insertion and skew at the flops | 400 and 60 ps at SS (doc/plan.rst) | 433.3 and 75.5 ps at SS, 259.2 and 80.3 ps at FF | open |
+| SRAM clock lead | 30 to 60 ps | 32.2 to 95.2 ps at SS, 7.2 to 43.6 ps at FF | open |
+| scan chains | 8 on clk, 1 on cfg_clk | 8 x 1,643-1,644 and 138, all shift | met |
 | control outputs known after reset (four-state) | no X | passed on RTL and netlist | met |
 
-In release 1.0 the ECO stage was not in the flow, so its slew and setup misses are what routing left. The
-stage now in the flow swaps cells between Vt flavors of the same footprint and adds no buffer or wire.
-The slew pins that remain on the release block hang on two buffers that are already SLVT, and need a
-buffer or a larger cell with new routing, which the stage does not do yet.
+The hold misses are the first flops of two scan chains, fed straight from their ports. The flow repaired
+them to its 10 ps margin against its own reference register, and sign-off times the port from a register
+that arrives earlier. The slew pins hang on one buffer that is already SLVT. Neither can be mended by a
+Vt swap; the routed repair of 21711bd is written for both and has not yet run through a whole run.
 
 ### Crossbar track use
 
 Signal wire against free track length over the crossbar region (the elbow and both stage-1 areas, 15,662
-um2) of the final database, from `make check-layout` in run release-1.0. The congestion picture is
-runs/release-1.0-congestion.png.
+um2) of the final database, from `make check-layout` in run post-1.0-signoff. The congestion picture is
+runs/post-1.0-signoff-congestion.png.
 
 | layer | M2 | M3 | M4 | M5 | M6 | M7 |
 |---|---|---|---|---|---|---|
-| share of free tracks | 22.9% | 30.1% | 23.1% | 14.7% | 8.5% | 4.6% |
-| global route use | 66.6% | 57.8% | 46.2% | 43.4% | 47.5% | 40.9% |
+| share of free tracks | 22.6% | 30.3% | 21.6% | 13.5% | 7.9% | 4.0% |
+| global route use | 66.2% | 58.0% | 45.0% | 42.3% | 47.1% | 40.4% |
 
 ## Tools
 
