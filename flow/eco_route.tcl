@@ -7,8 +7,8 @@
 #   those pins, driving every load of the net within 5 um of the farthest of them, if the paths through the
 #   loads that it takes keep 30 ps of setup at SS.
 # Every other cell is locked while the new ones are legalized. The nets whose pins changed lose their
-# wires and are routed again (global route for their guides, then the detailed router, which keeps the
-# wires of every other net). The block is then extracted again in a session of its own and reported.
+# wires and are routed again with every net that has a port (global route for their guides, then the
+# detailed router, which keeps the wires of every other net). The block is then extracted again in a session of its own and reported.
 # With nothing to mend, the stage says so and changes nothing.
 
 namespace eval fxe_eco {
@@ -183,6 +183,13 @@ foreach inst $fxe_eco::added {
 }
 
 # ROUTING
+# The router checks every net's connectivity again. On run post-1.0-signoff it stopped (DRT-0206) on two
+# nets that the repair had not touched, pix_tdata[229] and cfg_clk, whose kept wires did not reach their
+# port pins, so every net with a port is routed again too.
+foreach bterm [$fxe_eco::block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { fxe_eco::touch_net $net }
+}
 set rerouted 0
 foreach net_name [dict keys $fxe_eco::touched] {
     set net [$fxe_eco::block findNet $net_name]
