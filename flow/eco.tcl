@@ -167,6 +167,10 @@ proc fxe_eco::summary {stage} {
 proc fxe_eco::driver {pin_name} {
     variable block
     set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+        # The database keeps the brackets of a register's name escaped
+        set iterm [$block findITerm [string map [list "\[" "\\\[" "\]" "\\\]"] $pin_name]]
+    }
     if {$iterm eq "NULL"} { return NULL }
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} { return NULL }

@@ -22,6 +22,17 @@ proc fxe_eco::pin_slack {pin_name scene side {how -to}} {
     return [expr {[[lindex $paths 0] slack] * 1e12}]
 }
 
+# The timer gives pin names with plain brackets, and the database keeps the brackets of a register's name
+# escaped (u_gather.select_left\[0\]\[40\]$_DFF_P_), so a name that is not found plain is tried escaped
+proc fxe_eco::iterm {pin_name} {
+    variable block
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map [list "\[" "\\\[" "\]" "\\\]"] $pin_name]]
+    }
+    return $iterm
+}
+
 proc fxe_eco::touch_net {net} {
     variable touched
     if {$net ne "NULL"} { dict set touched [$net getName] 1 }
@@ -31,13 +42,13 @@ proc fxe_eco::new_buffer {master_name load_pins x y prefix} {
     variable added
     variable block
     set name ${prefix}_[llength $added]
-    fxe_eco::touch_net [[$block findITerm [lindex $load_pins 0]] getNet]
+    fxe_eco::touch_net [[fxe_eco::iterm [lindex $load_pins 0]] getNet]
     insert_buffer -buffer_cell [lindex [get_lib_cells */$master_name] 0] -load_pins [get_pins $load_pins] \
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
     # insert_buffer may append a number to the names that it is given, so the new cell is found as the
     # driver of the first load's net
     set inst NULL
-    foreach iterm [[[$block findITerm [lindex $load_pins 0]] getNet] getITerms] {
+    foreach iterm [[[fxe_eco::iterm [lindex $load_pins 0]] getNet] getITerms] {
         if {[$iterm isOutputSignal]} { set inst [$iterm getInst] }
     }
     if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master_name} {
@@ -82,7 +93,7 @@ foreach scene {slow fast} {
 }
 set hold_left 0
 foreach pin_name [dict keys $hold_ends] {
-    set iterm [$fxe_eco::block findITerm $pin_name]
+    set iterm [fxe_eco::iterm $pin_name]
     if {$iterm eq "NULL"} {
         lappend routed_lines "  hold  $pin_name: a port, left as it is"
         incr hold_left
@@ -112,7 +123,7 @@ foreach scene {slow fast} {
     foreach pin_name [lindex [fxe_eco::limit_pins $scene max_slew] 2] {
         set inst [fxe_eco::driver $pin_name]
         if {$inst eq "NULL" || [fxe_eco::fastest [$inst getMaster]] ne [$inst getMaster]} continue
-        set net [[$fxe_eco::block findITerm $pin_name] getNet]
+        set net [[fxe_eco::iterm $pin_name] getNet]
         dict lappend slew_pins [$net getName] $pin_name
     }
 }
@@ -123,7 +134,7 @@ dict for {net_name pins} $slew_pins {
     set cx 0
     set cy 0
     foreach pin_name $pins {
-        lassign [[$fxe_eco::block findITerm $pin_name] getAvgXY] ok x y
+        lassign [[fxe_eco::iterm $pin_name] getAvgXY] ok x y
         incr cx $x
         incr cy $y
     }
@@ -131,7 +142,7 @@ dict for {net_name pins} $slew_pins {
     set cy [expr {$cy / [llength $pins]}]
     set reach 0
     foreach pin_name $pins {
-        lassign [[$fxe_eco::block findITerm $pin_name] getAvgXY] ok x y
+        lassign [[fxe_eco::iterm $pin_name] getAvgXY] ok x y
         set reach [expr {max($reach, abs($x - $cx) + abs($y - $cy))}]
     }
     set reach [expr {$reach + 5000}]
