@@ -289,8 +289,10 @@ that misses at SS or FF gets buffers in front of it, one at a time until it has 
 corners (a buffer that makes setup negative is taken out), and a net whose loads are over the slew limit
 with a driver already at its fastest flavor gets a buffer that drives its far loads, if their paths keep
 30 ps of setup. The new cells are legalized with every other cell locked, the nets whose pins changed
-lose their wires, and global and detailed routing run again; the detailed router keeps the wires of
-every other net. The stage stops if a net is left without wires or the router leaves a violation, then
+lose their wires together with every net that has a port (the router otherwise stopped on two port nets
+whose kept wires missed their pins), and global and detailed routing run again; the detailed router keeps
+the wires of every other net. Pin names from the timer carry plain brackets, and the database keeps a
+register's brackets escaped, so a lookup tries both. The stage stops if a net is left without wires or the router leaves a violation, then
 extracts again and writes ``eco.rpt`` with the figures before the swaps, after them and after routing.
 
 Internal interfaces

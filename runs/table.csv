@@ -12,3 +12,4 @@ judge-grt,2026-12-24,a2ffb00 (make grt from a clean clone),5_1_grt,-34.9,-49.0,n
 release-1.0,2026-12-24,a2ffb00 (make signoff from a clean clone),6_final and signoff run,-62.7,-581.8,3.2,0,0 (routing); 0 (drc),14158,102945
 post-1.0-grt,2026-12-24,9d4b5ec (make signoff from a clean clone, stopped in detailed routing),5_1_grt,0.2,0.0,10.0,0,not run,not measured,101859
 post-1.0-signoff,2026-12-24,a975cde (make signoff from a clean clone),6_final and signoff run,6.4,0.0,-9.3,0,0 (routing); 0 (drc),14195,101862
+post-1.0-eco,2026-12-24,99a0ba5 (ECO step onward on the routed block of post-1.0-signoff),6_final and signoff run,6.4,0.0,-9.7,0,0 (routing); 0 (drc),14195,101866

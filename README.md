@@ -6,7 +6,7 @@ hole filler, a bilinear vector interpolator, a gather crossbar over eight line-b
 bilinear RGB lanes. It is hardened as one flat ASAP7 block at 1.125 GHz with ten SRAM macros, in an
 L-shaped outline whose northeast quarter belongs to the compositor.
 
-<img src="runs/post-1.0-signoff-route.png" alt="routed block" width="320">
+<img src="runs/post-1.0-eco-route.png" alt="routed block" width="320">
 
 The specification is [doc/interface.rst](doc/interface.rst), the implementation plan with its floorplan,
 clock tree and RTL freeze is [doc/plan.rst](doc/plan.rst), the review of the plan is
@@ -20,11 +20,17 @@ Release 1.0 (tag v1.0) is the block that `make signoff` built from a clean clone
 (runs/release-1.0.rst); its hand-off views are made by `make views`. It gave SIGNOFF FAIL.
 
 The latest whole run is post-1.0-signoff (runs/post-1.0-signoff.rst): `make signoff` as one command on a
-clean clone of commit a975cde, with every change below except the last. It gave SIGNOFF FAIL too: 24 checks
-passed, setup is met at every corner, and the rtl check and the port registers now pass (their two checks
-failed only because their rows in signoff/pending had nothing left to cover; the rows are gone). Open are
-hold on two endpoints behind scan inputs (-9.3 ps at SS) and slew on four pins of one net (323.8 ps
-against 320 ps). Each open item stands in [signoff/pending](signoff/pending) with its figure and cause.
+clean clone of commit a975cde. It gave SIGNOFF FAIL: 24 checks passed, setup is met at every corner, and
+the rtl check and the port registers now pass (their two checks failed only because their rows in
+signoff/pending had nothing left to cover; the rows are gone). Open were hold on two endpoints behind scan
+inputs (-9.3 ps at SS) and slew on four pins of one net (323.8 ps against 320 ps).
+
+After it, run post-1.0-eco (runs/post-1.0-eco.rst) redid the ECO stage and everything after it on the same
+routed block with the routed repair of 99a0ba5, in the clone of post-1.0-signoff, not from a clean
+checkout. Slew then passed, and one hold endpoint stayed open: `scan_in[3]` into
+`u_gather.select_left[0][40]`/SI, -9.7 ps at SS, which the repair skipped because of a name lookup that
+c2dce95 fixes. That fix has not been through a run. The block is not signed off. Each open item stands in
+[signoff/pending](signoff/pending) with its figure and cause.
 
 Changes after v1.0 (doc/plan.rst):
 
@@ -35,10 +41,10 @@ Changes after v1.0 (doc/plan.rst):
 | port registers balanced in the tree step (fb33037) | run post-1.0-signoff | widest +34.0 ps from the flop mean at SS and +38.7 ps at FF, within 44.4 ps (release 1.0: 71.5 ps) |
 | ECO stage of Vt swaps before the fillers (9d4b5ec) | the routed release-1.0 block; run post-1.0-signoff | release 1.0: setup -62.7 ps to -1.7 ps; post-1.0-signoff: 2 swaps, slew pins 8 to 4 at SS |
 | design repair again after the global-route step's timing repair (a975cde) | global route of 9d4b5ec; run post-1.0-signoff | worst slew at global route 291.9 to 255.8 ps at SS; slew pins after routing 42 / 16 / 35 (SS / TT / FF) in release 1.0, 4 / 0 / 0 |
-| routed repair in the ECO stage: hold buffers, a buffer for far loads over the slew limit, rerouting (21711bd) | not yet through a whole run | - |
+| routed repair in the ECO stage: hold buffers, a buffer for far loads over the slew limit, rerouting (21711bd, 99a0ba5; name lookup c2dce95) | run post-1.0-eco | slew pins 4 to 0 at SS; hold endpoints 2 to 1 (-9.7 ps at SS, the one that the lookup missed) |
 
-Every figure below comes from run post-1.0-signoff (commit a975cde). Figures that rest on the typical-only
-SRAM views are estimates.
+Every figure below comes from run post-1.0-signoff (commit a975cde), except the rows marked post-1.0-eco.
+Figures that rest on the typical-only SRAM views are estimates.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -47,8 +53,8 @@ SRAM views are estimates.
 | line and branch coverage | 90% each | 100% and 100%, five points excluded with reasons | met |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (5 survivors, doc/verification.rst) | met |
 | setup, both modes, every corner | 0 | +6.4 ps at SS in func; +124.9 ps TT, +167.0 ps FF; +335.4 ps in shift | met |
-| hold, both modes, every corner | 0 | -9.3 ps at SS, -3.0 ps at TT, -1.1 ps at FF, 2 endpoints (scan_in[3], scan_in[1]) | open |
-| slew | Liberty's 320 ps | 4 pins over at SS (323.8 ps), none at TT or FF | open |
+| hold, both modes, every corner | 0 | -9.3 ps at SS, -3.0 ps at TT, -1.1 ps at FF, 2 endpoints (scan_in[3], scan_in[1]); post-1.0-eco: -9.7 / -3.1 / -0.2 ps, 1 endpoint (scan_in[3]) | open |
+| slew | Liberty's 320 ps | 4 pins over at SS (323.8 ps), none at TT or FF; post-1.0-eco: none | met in post-1.0-eco |
 | port registers against the mean arrival | 5% of the period (44.4 ps) | +34.0 ps at SS, +38.7 ps at FF | met |
 | netlist matches the RTL (rtl) | every register | 7 of 7 items | met |
 | equivalence, DRC, LVS, routing | kit deck, no error beyond a stock block's | passed, 0 DRC and 0 router violations | met |
@@ -65,8 +71,8 @@ SRAM views are estimates.
 
 The hold misses are the first flops of two scan chains, fed straight from their ports. The flow repaired
 them to its 10 ps margin against its own reference register, and sign-off times the port from a register
-that arrives earlier. The slew pins hang on one buffer that is already SLVT. Neither can be mended by a
-Vt swap; the routed repair of 21711bd is written for both and has not yet run through a whole run.
+that arrives earlier. In post-1.0-eco the routed repair mended one of them with three buffers and the slew
+net with one, and took the other for a port; c2dce95 corrects that lookup.
 
 ### Crossbar track use
 
