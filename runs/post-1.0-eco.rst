@@ -83,10 +83,14 @@ each mode and corner (scripts/path_excerpts.py).
 Own checks
 ----------
 
-The own checks of ``make signoff`` (layout, clock report, ECO bad copies, floorplan, scan shift, proofs,
-column-entry sweep, four-state reset) were still running when this record was written, and their result
-is not recorded here. Those of post-1.0-signoff passed on the database before the routed repair, with the
-clock report's SRAM-lead miss.
+On 6_final.odb after the sign-off run, in the same ``make signoff``, each with its bad case:
+``make check-layout`` passed 5 items (SLVT 6.3%) and rejected its five bad copies; ``make clock-report``
+missed on the SRAM lead (6 of 10 outside 30 to 60 ps), with port registers inside the window, and rejected
+both bad copies; ``make test-eco`` rejected both bad copies; ``make scan-shift`` passed 9 chains and
+13,283 flops and rejected both broken netlists; ``make formal`` passed five proofs and each of four bad
+copies failed; ``make vinterp-entry`` passed 1,152 groups and rejected the copy without the clamp. The
+four-state reset simulation was still running on the netlist at 22:45, when this record was written, and
+its result is not recorded here (it passed on the same RTL and netlist in post-1.0-signoff).
 
 Not run
 -------
