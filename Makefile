@@ -53,6 +53,7 @@ signoff: gds
 	$(MAKE) clock-report CLOCK_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) test-clock-report CLOCK_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) test-eco || status=1; \
+	$(MAKE) test-eco-route || status=1; \
 	$(MAKE) check-floorplan FXE_CHECK_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) scan-shift SCAN_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) test-scan-shift SCAN_ODB=$(FINAL_ODB) || status=1; \
@@ -180,6 +181,31 @@ test-eco:
 		grep "ERROR $$message" $$variant/eco.txt || \
 			{ tail -5 $$variant/eco.txt; echo "the ECO stage failed $$case, but not with $$message"; exit 1; }; \
 		echo "the ECO stage rejected $$case, as it must"; \
+	done
+
+# The routed repair's audit on the final database: it passes as it stands and stops on each bad input
+ECO_ROUTE_WORK = $(FLOW_WORK)/eco_route_audit
+ECO_ROUTE_CASES = unrouted:FLW-0973 violation:FLW-0974 no_report:FLW-0976
+
+.PHONY: test-eco-route
+
+test-eco-route:
+	mkdir -p $(ECO_ROUTE_WORK)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/eco_route_audit.tcl RUN_LOG_NAME_STEM=eco_route_clean \
+		FXE_CHECK_ODB=$(FINAL_ODB) FXE_FLOW_DIR=$(CURDIR)/flow FXE_CASES_DIR=$(CURDIR)/tests/cases \
+		FXE_ROUTE_WORK=$(ECO_ROUTE_WORK) FXE_ROUTE_CASE=clean > $(ECO_ROUTE_WORK)/clean.txt 2>&1 || \
+		{ tail -5 $(ECO_ROUTE_WORK)/clean.txt; echo "the routing audit failed the final database"; exit 1; }
+	grep "Routing audit passed" $(ECO_ROUTE_WORK)/clean.txt
+	for entry in $(ECO_ROUTE_CASES); do \
+		case=$${entry%%:*}; message=$${entry#*:}; log=$(ECO_ROUTE_WORK)/$$case.txt; \
+		if $(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/eco_route_audit.tcl RUN_LOG_NAME_STEM=eco_route_$$case \
+			FXE_CHECK_ODB=$(FINAL_ODB) FXE_FLOW_DIR=$(CURDIR)/flow FXE_CASES_DIR=$(CURDIR)/tests/cases \
+			FXE_ROUTE_WORK=$(ECO_ROUTE_WORK) FXE_ROUTE_CASE=$$case > $$log 2>&1; then \
+			echo "the routing audit passed $$case"; exit 1; \
+		fi; \
+		grep "ERROR $$message" $$log || \
+			{ tail -5 $$log; echo "the routing audit failed $$case, but not with $$message"; exit 1; }; \
+		echo "the routing audit rejected $$case, as it must"; \
 	done
 
 # CLOCK REPORT

@@ -292,8 +292,11 @@ with a driver already at its fastest flavor gets a buffer that drives its far lo
 lose their wires together with every net that has a port (the router otherwise stopped on two port nets
 whose kept wires missed their pins), and global and detailed routing run again; the detailed router keeps
 the wires of every other net. Pin names from the timer carry plain brackets, and the database keeps a
-register's brackets escaped, so a lookup tries both. The stage stops if a net is left without wires or the router leaves a violation, then
-extracts again and writes ``eco.rpt`` with the figures before the swaps, after them and after routing.
+register's brackets escaped, so a lookup tries both. The stage stops if a net is left without wires, or if the router leaves a violation
+or writes no report (``eco_route_check.tcl``). It then extracts again and writes ``eco.rpt`` with the
+figures before the swaps, after them and after routing. ``make test-eco-route`` runs that audit on the
+final database, where it must pass, and on three bad inputs, where it must stop: a net whose wires were
+removed, a router report with one violation, and no report.
 
 Internal interfaces
 -------------------

@@ -11,6 +11,8 @@
 # detailed router, which keeps the wires of every other net). The block is then extracted again in a session of its own and reported.
 # With nothing to mend, the stage says so and changes nothing.
 
+source [file join [file dirname [info script]] eco_route_check.tcl]
+
 namespace eval fxe_eco {
     variable added {}
     variable touched [dict create]
@@ -211,24 +213,9 @@ foreach net_name [dict keys $fxe_eco::touched] {
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_2_eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
+file delete $::env(REPORTS_DIR)/5_2_2_eco_route_drc.rpt
 detailed_route {*}$route_args
-set unrouted {}
-foreach net [$fxe_eco::block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
-}
-if {[llength $unrouted]} {
-    utl::error FLW 973 "[llength $unrouted] nets have no wires after the routed repair, such as [lindex $unrouted 0]"
-}
-set drc_count 0
-if {[file exists $::env(REPORTS_DIR)/5_2_2_eco_route_drc.rpt]} {
-    set stream [open $::env(REPORTS_DIR)/5_2_2_eco_route_drc.rpt]
-    set drc_count [regexp -all -line {^\s*violation type} [read $stream]]
-    close $stream
-}
-if {$drc_count} {
-    utl::error FLW 974 "The detailed router left $drc_count violations after the routed repair"
-}
+fxe_eco::check_routing $fxe_eco::block $::env(REPORTS_DIR)/5_2_2_eco_route_drc.rpt
 
 # EXTRACTION AGAIN
 set routed_odb $::env(RESULTS_DIR)/5_2_2_eco_route.odb

@@ -96,11 +96,11 @@ package is installed from a registry.
 | command | what it does |
 |---|---|
 | `make ci` (`.ci/run`, which runs it with `make -j2`) | the test command: the lock, design, bench, coverage and mutant checks, the proofs, the interpolator's column-entry sweep, the four-state reset simulation with its bad case, and beside them synthesis through placement with the chains stitched, `signoff run --early` on the placed database, and the floorplan and scan target check with its bad case |
-| `make signoff` | the block to GDS, then the whole `signoff run --record` and the project's own checks (layout, clock report, ECO stage, floorplan, scan shift, proofs, column-entry sweep, four-state reset), each with its bad case; it takes hours and runs outside CI |
+| `make signoff` | the block to GDS, then the whole `signoff run --record` and the project's own checks (layout, clock report, ECO stage and its routing audit, floorplan, scan shift, proofs, column-entry sweep, four-state reset), each with its bad case; it takes hours and runs outside CI |
 | `make views`, `make test-views` | the hand-off views from the final database into `build/views`, and their check on bad copies |
 | `make bench`, `make formal`, `make vinterp-entry` | the bench alone (`signoff run --only design,bench`), the proofs alone, the column-entry sweep alone |
 | `make place`, `make grt`, `make gds` | the flow into `build/flow`, to placement, global route or GDS |
-| `make check-layout`, `make clock-report`, `make scan-shift`, `make reset-xstate`, `make test-eco` | one own check on the final database or the RTL; `test-eco` runs the ECO stage on two bad copies of the routed database |
+| `make check-layout`, `make clock-report`, `make scan-shift`, `make reset-xstate`, `make test-eco`, `make test-eco-route` | one own check on the final database or the RTL; `test-eco` runs the ECO stage on two bad copies of the routed database, and `test-eco-route` the routed repair's audit on three bad inputs |
 | `make route-picture`, `make congestion-picture` | the pictures in runs/ |
 
 `build/` can be a link to a cache folder. Everything in it is rebuilt from the committed files.
