@@ -313,48 +313,43 @@ and the SRAMs' share of the workload power rest on these views, so those figures
 Figures
 -------
 
-These figures come from release 1.0 (runs/release-1.0.rst, commit a2ffb00), whose final database the views
-of the release are made from.
+These figures come from release 1.1 (runs/release-1.1.rst, commit 1858955), whose final database the views
+of the release are made from. Sign-off passed on it.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
-   * - setup at SS, ``func``
-     - -62.7 ps, 21 endpoints (open)
-   * - setup at TT and FF, and in ``shift``
-     - met
-   * - hold, every mode and corner
-     - met, worst +3.2 ps at FF
+   * - setup, worst of both modes
+     - +6.4 ps at SS, +129.7 ps at TT, +171.7 ps at FF
+   * - hold, worst of both modes
+     - +10.5 ps at SS, +5.2 ps at TT, +1.9 ps at FF
    * - workload power (estimate)
-     - 100.5 mW, 55.8 mW of it in the macros
+     - 100.1 mW, 55.8 mW of it in the macros
    * - static IR drop (estimate)
-     - 2.09%
+     - 2.11%
    * - ``clk`` mean insertion at SS and FF, skew at the flops
-     - 447.0 ps and 266.4 ps, 122.8 ps and 86.7 ps
-   * - port register skew at SS
-     - 71.5 ps against 44.4 ps (open)
+     - 437.2 ps and 258.5 ps, 71.9 ps and 75.0 ps
+   * - port registers from the flop mean at SS and FF
+     - +34.0 ps and +38.6 ps, within 44.4 ps
    * - crossbar track use, M2 to M7
-     - 22.9%, 30.1%, 23.1%, 14.7%, 8.5%, 4.6%
+     - 22.5%, 30.4%, 21.5%, 13.5%, 8.0%, 4.0%
    * - placed cells, SLVT share
-     - 102,945, 7.1%
+     - 101,870, 6.3%
    * - utilization over the L
-     - 48.0%
+     - 48.1%
 
 Open items
 ----------
 
-The items that are not met yet stand in ``signoff/pending`` with their figures, and the block is not
-signed off.
+Sign-off passed. Two targets of the plan that it does not judge are missed and stand in
+``signoff/pending`` with their figures.
 
-- Setup at SS in ``func`` misses on 21 endpoints: 16 at the interpolator's cache select, four in two
-  lanes' ``top_sum`` and one at ``frame_tready``.
-- Slew is over the Liberty limit on 42 pins at SS and 35 at FF.
-- Port registers of ``clk`` spread 71.5 ps at SS, over 5% of the period, so the port budgets of the SDC
-  carry that error.
-- In the release, 80 registers differ from the RTL by name (unpacked arrays). The commit after the release
-  packs them.
-- SRAM clock leads are 25.7 to 83.3 ps at SS and -5.2 to 41.3 ps at FF, not 30 to 60 ps. Hold passes.
+- ``clk`` insertion and skew at the flops are over the plan's 400 and 60 ps at SS and 250 and 45 ps at FF.
+  The budgets of the SDC count from the mean arrival, which the port registers hold within 5% of the
+  period.
+- SRAM clock leads are 32.6 to 100.9 ps at SS and 12.7 to 49.1 ps at FF, not 30 to 60 ps. Hold passes at
+  every SRAM input, the closest at FF by 1.9 ps at ``u_grid_ram1``'s read address.
 
 No top has read the views yet.

@@ -239,6 +239,14 @@ on paths between gates. At FF the unshared part (about 170 ps) costs 17 ps of ho
 of uncertainty is more than a flop's clock-to-output of 25 to 32 ps. Scan shift paths between gates
 therefore need hold buffers, and most of the tree step's hold buffers are on them.
 
+Insertion and skew have missed these targets in every run (433.3 and 75.5 ps at SS in post-1.0-signoff).
+The spread sits below the output gate, whose 4,155 flops reach from the elbow to the top of the northwest
+arm. On the tree step of the main line its flops are clocked 443 to 522 ps at SS, and the latest are the
+output FIFO's entries at the arm's top, whose leaf buffers hang 20 to a net at the end of 60 um of wire.
+Three tries have not closed it: the tree from the floorplan (release 1.0, 447.0 and 122.8 ps), the
+balancing of the direct branch and the port registers (post-1.0-signoff), and buffers of their own for
+the late leaves (runs/clock-late-leaves.rst, 85.6 ps of skew at the tree step against 78.5 ps).
+
 SRAM lead. The macros need 55 ps of hold (derated) plus 8 ps of uncertainty, and a flop's clock-to-output
 at FF is 25 to 32 ps, so each SRAM clock leads the flops that drive its inputs by about 40 ps at every
 corner. The lead is paid by the setup slack of the address and write paths into the macros. The read data
@@ -247,6 +255,15 @@ and picks the number of delay buffers in front of each SRAM's own buffer. The ga
 their SS delay at FF and a buffer chain at about 0.6, so a lead of 40 ps at FF is about 80 ps at SS. Where
 both corners cannot be met, the FF side wins, since a short lead there costs hold buffers at the macro pins
 and a long one at SS only costs input setup slack.
+
+Three tries have missed this window at both corners. Moving late SRAMs up the first branch (first pass)
+loaded the branch nets. Own buffers with BUFx12 delay buffers (the tree step as it stands) give 32.2 to
+95.2 ps at SS and 7.2 to 43.6 ps at FF in post-1.0-signoff. Feeding every SRAM from the root with BUFx2
+delay cells (runs/sram-lead-fast-feed.rst) met FF on all ten but SS on two, and cost 629 hold buffers at
+the crossbar's window registers, whose read data then arrives earlier. The limit is the ratio of FF to SS
+delay. The flops' tree runs at 0.60 of its SS delay at FF, a BUFx12 chain at 0.61 to 0.63, and a
+loaded BUFx2 at 0.50 to 0.53, so only a path that is mostly small delay cells could lead by the same
+amount at both corners, while the feed alone to the arm-end banks takes most of their clock path.
 
 Port registers. The port budgets count from the mean clock arrival at the registers, so every register on
 a port path must be clocked within 5% of the period (44.4 ps) of that mean at every corner. A port
