@@ -116,6 +116,10 @@ Sign-off
      - passed, 0
      - passed, 0
 
+After the own checks, ``signoff run signoff/fxe.toml -j 10 --release --out build/signoff/release`` ran on the
+same build in the same clone, from 02:29 to 02:58. It gave SIGNOFF PASS with 29 checks passed: the 28
+above, and record, which compared the 16 figures with the runs/signoff.csv that the first run wrote.
+
 The worst hold path at FF ends at ``u_grid_ram1``'s read address (from ``u_holefill.read_address1[5]``,
 +1.9 ps). That SRAM's clock leads its flops by 20.2 ps at FF, against the 30 ps of the plan. At SS and TT
 it is ``u_vinterp.issue_vy[19]`` into ``u_seq.group_history[3]``.
@@ -240,7 +244,7 @@ All ran on 6_final.odb after the sign-off run, each with its bad case, in the sa
 Hand-off views
 --------------
 
-``make views VIEWS_CORES=4`` in the same clone after the run, from 02:27 to 02:36, then
+``make views VIEWS_CORES=4`` in the same clone after the run, from 02:29 to 02:38 with its check, then
 ``make test-views``. The views are fxe.gds, fxe.lef, fxe_SS.lib, fxe_FF.lib, fxe.v, fxe_physical.v, the
 SPEF at SS, TT and FF, fxe_func.sdc and fxe_shift.sdc. Each timing model was written in a session with its
 own corner alone, from an SDC without a driving cell on the clock ports. The views check passed with 0

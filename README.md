@@ -18,7 +18,8 @@ are in [runs/](runs/).
 
 Release 1.1 (tag v1.1) is the block that `make signoff` built as one command from a clean clone of
 commit 1858955 (runs/release-1.1.rst). It gave SIGNOFF PASS with 28 checks passed, setup and hold met in
-both modes at SS, TT and FF, and no slew, capacitance or fanout miss. The project's own checks passed on
+both modes at SS, TT and FF, and no slew, capacitance or fanout miss. `signoff run --release` on the same
+build also gave SIGNOFF PASS. The project's own checks passed on
 that database (floorplan, layout with the crossbar track report, scan shift through all nine chains,
 four-state reset, proofs, column-entry sweep, ECO bad copies), except the clock report. Two targets of
 the plan that sign-off does not judge are missed after three tries each, and stand in
