@@ -5,7 +5,8 @@ release-1.1
 empty build folder, from 23:06 UTC on 2026-12-24 to 02:06 for the sign-off run and 02:26 for the own checks.
 It built the block from the RTL to GDS, ECO stage included, ran the whole ``signoff run --record`` and then
 the project's own checks on the final database. Beside the commits of post-1.0-signoff (a975cde), it
-carries the routed repair of the ECO stage (21711bd, 99a0ba5) with the name lookup of c2dce95.
+carries the routed repair of the ECO stage (21711bd, 99a0ba5) with the name lookup of c2dce95 and the
+routing audit of a690072.
 A first start on a clean clone of 5ea0f39 was stopped in synthesis, three minutes in, to take the
 pending change of 1858955 (the ``fxe:slack`` row, which would have failed its check once hold passed).
 

@@ -19,15 +19,13 @@ are in [runs/](runs/).
 Release 1.1 (tag v1.1) is the block that `make signoff` built as one command from a clean clone of
 commit 1858955 (runs/release-1.1.rst). It gave SIGNOFF PASS with 28 checks passed, setup and hold met in
 both modes at SS, TT and FF, and no slew, capacitance or fanout miss. `signoff run --release` on the same
-build also gave SIGNOFF PASS. The project's own checks passed on
-that database (floorplan, layout with the crossbar track report, scan shift through all nine chains,
+build also gave SIGNOFF PASS. The project's own checks passed on that database (floorplan, layout with the crossbar track report, scan shift through all nine chains,
 four-state reset, proofs, column-entry sweep, ECO bad copies), except the clock report. Two targets of
 the plan that sign-off does not judge are missed after three tries each, and stand in
 [signoff/pending](signoff/pending): the SRAM clock lead and the clock tree's insertion and skew. The
 hand-off views of the release are made by `make views` from its final database.
 
-The commits after 1858955 change the ECO stage's routing audit (a procedure with its own bad-input test)
-and the documents and records only. No whole run has been made of them.
+The commits after 1858955 change the documents and run records only.
 
 Changes after v1.0 (doc/plan.rst):
 
