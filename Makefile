@@ -50,6 +50,8 @@ signoff: gds
 	signoff run signoff/fxe.toml -j $(SIGNOFF_CORES) --record --out build/signoff/full || status=1; \
 	$(MAKE) check-layout || status=1; \
 	$(MAKE) test-check-layout || status=1; \
+	$(MAKE) check-spares || status=1; \
+	$(MAKE) test-check-spares || status=1; \
 	$(MAKE) clock-report CLOCK_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) test-clock-report CLOCK_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) test-eco || status=1; \
@@ -97,6 +99,8 @@ ci-rtl:
 ci-flow:
 	$(MAKE) flow-ci
 	$(MAKE) test-check-floorplan
+	$(MAKE) check-spares FXE_CHECK_ODB=$(PLACED_ODB)
+	$(MAKE) test-check-spares FXE_CHECK_ODB=$(PLACED_ODB)
 
 function:
 	signoff run signoff/fxe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
@@ -159,6 +163,36 @@ test-check-layout:
 		grep -E '^(ok|MISS) ' $(LAYOUT_TESTS)/$$case.txt; \
 		grep -q "^MISS  $$item" $(LAYOUT_TESTS)/$$case.txt || { echo "check_layout failed $$case, but not on $$item"; exit 1; }; \
 		echo "check_layout rejected $$case on $$item, as it must"; \
+	done
+
+# SPARE CELLS CHECK
+.PHONY: check-spares test-check-spares
+
+check-spares:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_spares.tcl RUN_LOG_NAME_STEM=check_spares \
+		FXE_CHECK_ODB=$(or $(FXE_CHECK_ODB),$(FINAL_ODB))
+
+# Each bad copy of the checked database must fail on its own item: the case, then the item's first word.
+# The item must pass on the checked database itself, or its bad copy shows nothing.
+SPARES_CASES = spares_drive_logic:outputs spares_area_without_module:distance
+SPARES_TESTS = $(FLOW_WORK)/tests
+
+test-check-spares:
+	mkdir -p $(SPARES_TESTS)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-spares > $(SPARES_TESTS)/spares_checked.txt 2>&1 || true
+	for entry in $(SPARES_CASES); do \
+		case=$${entry%%:*}; item=$${entry#*:}; \
+		grep -q "^ok    $$item" $(SPARES_TESTS)/spares_checked.txt || \
+			{ grep -E '^(ok|MISS) ' $(SPARES_TESTS)/spares_checked.txt; \
+			echo "check_spares does not pass $$item on the checked database, so $$case shows nothing"; exit 1; }; \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/$$case.tcl RUN_LOG_NAME_STEM=$$case \
+			FXE_CHECK_ODB=$(or $(FXE_CHECK_ODB),$(FINAL_ODB)) FXE_BAD_ODB=$(SPARES_TESTS)/$$case.odb || exit 1; \
+		if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-spares FXE_CHECK_ODB=$(SPARES_TESTS)/$$case.odb > $(SPARES_TESTS)/$$case.txt 2>&1; then \
+			echo "check_spares passed $$case"; exit 1; \
+		fi; \
+		grep -E '^(ok|MISS) ' $(SPARES_TESTS)/$$case.txt; \
+		grep -q "^MISS  $$item" $(SPARES_TESTS)/$$case.txt || { echo "check_spares failed $$case, but not on $$item"; exit 1; }; \
+		echo "check_spares rejected $$case on $$item, as it must"; \
 	done
 
 # ECO CHECK

@@ -275,9 +275,13 @@ whole branches leaves some of them outside: the frame input's write enables at t
 arm sit at the end of a 190 um branch, and the output FIFO's entries sit on the first leaves below the
 output gate. After the SRAM clocks, ``cts_post.tcl`` moves them towards the mean in up to four rounds.
 A late register's clock pin goes to the net above its leaf buffer, when that net's driver is within
-40 um, or else to a buffer of its own fed from the nearest ungated net within 80 um that arrives 20 to
-120 ps ahead of the mean. An early group gets a buffer of its own. No move crosses a clock gate. We aim at 30 ps
-at SS, which leaves about 14 ps for extraction and routing. Note that the late write enables gave the
+40 um, or else to a buffer of its own fed from the nearest net within 80 um that arrives 20 to 120 ps
+ahead of the mean, below the same clock gate or ungated for an ungated register. An early group gets a
+buffer of its own. No move crosses a clock gate. A move loads the net that feeds it and can delay the
+other registers there, so a round that widens the spread is taken back and ends the balancing. We aim at
+30 ps at SS, which leaves about 14 ps for extraction and routing. With the spare cells in, the tree step
+put the output FIFO's late entries at the top of the northwest arm 62 ps after the mean (their leaf
+buffers 56 um from the net above them), and only a buffer fed below the output gate reached them. Note that the late write enables gave the
 path from ``frame_tvalid`` to them about 40 ps of useful skew, which this takes back, so that path must
 close in its logic.
 
@@ -314,6 +318,93 @@ or writes no report (``eco_route_check.tcl``). It then extracts again and writes
 figures before the swaps, after them and after routing. ``make test-eco-route`` runs that audit on the
 final database, where it must pass, and on three bad inputs, where it must stop: a net whose wires were
 removed, a router report with one violation, and no report.
+
+Spare cells
+-----------
+
+The layout carries spare gates so that a fix found after the base layers are made can go in with metal
+and via masks only. They come in modules, one kind of module for the whole block, placed on an even grid
+over the L.
+
+A late fix in this block is most likely one of a few kinds: a condition inverted or given one more term
+(a valid, a ready, a counter's wrap or a guard in the sequencer), a mux arm chosen wrongly in the gather
+or crossbar selects, a compare bit or a parity flipped, a signal that needs one more pipeline register, or
+a long net that needs a strong driver. The module holds the cells for those, all LVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per module
+   * - inverter
+     - INVx2
+     - 2
+   * - NAND2
+     - NAND2x1
+     - 2
+   * - NOR2
+     - NOR2x1
+     - 1
+   * - AOI22 and OAI22
+     - AOI22x1, OAI22x1
+     - 1 each
+   * - XNOR2
+     - XNOR2x1
+     - 1
+   * - AO22 (two-input mux with a decoded select)
+     - AO22x1
+     - 1
+   * - strong buffer
+     - BUFx4f
+     - 1
+   * - scan flop
+     - SDFHx1, the block's own flop
+     - 2
+   * - tie cells
+     - TIEHIx1, TIELOx1
+     - 1 each
+
+A module has 14 cells, 7.07 um of row and 1.91 um2. Gate inputs sit on the module's TIEHI net and every
+flop input, the clock, scan enable and scan input included, on its TIELO net. Outputs stay open. The spare
+flops therefore take no clock edge, are no sink of the tree and belong to no chain, and the chain checks
+leave out every cell named ``spare_m*``. Gates, ties and the two tie nets are dont_touch. The flops are
+not, because a dont_touch flop stops the tree builder.
+
+Number and pitch. The modules stand at the centres of a 10 x 10 grid over the core box, 27.1 um apart, and
+the 25 centres in the notch are dropped, which leaves 75. On a square grid of pitch ``p`` no point is
+farther than ``p`` (Manhattan) from a centre. A centre that falls on a macro or its halo moves east or
+west, whichever is nearer, to the first free row, and that leaves holes beside the banks. Then the point
+of the rows farthest from any module gets one more module at the nearest free spot, until no point is
+beyond 27 um (``FXE_SPARE_REACH``), which keeps 3 um of the 30 um for legalization. On this floorplan 5
+modules fill the holes, so the block carries 80 modules and 1,120 cells, 1.1% of release 1.1's 101,870.
+No cell can stand on a macro, so the distance counts over the rows, outside the macros and their 2 um
+halo. Over a pair of line-buffer banks, or over bank 7 against the east edge, a point lies up to 38 um
+from a module, and such a point is never the site of a fix.
+
+Reach. 30 um of wire at the kit's signal RC is about 5.2 fF and 1 kohm. A fix that takes a signal to a
+module and back adds two such wires. At SS, without derates, an INVx2 driving a NAND2x1 that drives an
+INVx2 takes 25.4 ps with no wire and 71.8 ps with 5.2 fF on each side, so a spare at the full 30 um costs
+about 50 ps of wire and 15 ps of gate, and one at the mean distance of 13.5 um about 20 ps of wire. In
+release 1.1, 307 of 27,798 setup endpoints at SS (1.1%) had less than 70 ps, and 41 had less than 30 ps,
+so nearly every path can take a spare at full distance, and the tightest ones need the nearest module or
+the BUFx4f as a driver.
+
+Insertion. ``spares.tcl`` runs after global placement (``POST_GLOBAL_PLACE_TCL``), so the modules are
+placed as groups at their grid points and detailed placement legalizes them among the logic. Supply pins
+are joined before the cells become dont_touch, because ``global_connect`` skips a dont_touch cell. The
+modules add 153 um2 of cells, 0.28% of the core over the L, so the 46.4% at the start becomes 46.7%.
+
+``make check-spares`` reads the final database and reports the count by kind, the ties on every input, the
+open outputs, that no spare is in the clock tree or a chain, the dont_touch flags, the Vt and the largest
+distance from a point of the rows to the nearest module. ``make test-check-spares`` gives it a copy in
+which a spare drives a functional pin and one without a module in the middle of an arm, and each must fail.
+
+Metal-only change. A fix connects the chosen spare's inputs to their signals in place of its tie net and
+its output to the loads, in a scratch flow variant of the final database (``signoff help closing``, ECOs):
+incremental global route, the touched nets' wires removed, detailed route, fill, then GDS and sign-off. It
+touches M1 to M7 and their vias only. The cells, wells, implants and the supply on M8 and M9 stay as they
+are, and every other net keeps its wires.
 
 Internal interfaces
 -------------------
@@ -543,3 +634,4 @@ interpolator stage-3 and stage-1 registers (``issue_vx[38]`` -8.9 ps, ``column_b
 and four more down to -0.6 ps) and two lane sums (-0.2 ps and below). None of these paths passes through
 the changed logic. This is a global-route estimate, and the change has not been taken through detailed
 routing or sign-off.
+

@@ -18,12 +18,31 @@ proc check_constraints_match {sdc} {
 
 proc check_constrained_endpoints {} {
     utl::teeStringBegin
-    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+    check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks
     set log [utl::teeStringEnd]
     if {[string trim $log] ne ""} {
-        utl::error FLW 913 "check_setup found unconstrained endpoints, unclocked registers or loops"
+        utl::error FLW 913 "check_setup found unconstrained endpoints, multiple clocks or loops"
     }
-    utl::info FLW 914 "Every endpoint is constrained"
+
+    # Spare flops have their clock pin tied, so they are the only unclocked registers allowed
+    utl::teeStringBegin
+    check_setup -verbose -no_clock
+    set log [utl::teeStringEnd]
+    set unclocked {}
+    set spares 0
+    foreach line [split $log \n] {
+        set line [string trim $line]
+        if {$line eq "" || [regexp {^Warning: There (are|is) \d+ unclocked register/latch pins?\.$} $line]} continue
+        if {[regexp {^spare_m\d+_sdf_\d+/CLK$} $line]} {
+            incr spares
+            continue
+        }
+        lappend unclocked $line
+    }
+    if {[llength $unclocked]} {
+        utl::error FLW 919 "check_setup found [llength $unclocked] unclocked registers beside the spares:\n[join [lrange $unclocked 0 9] \n]"
+    }
+    utl::info FLW 914 "Every endpoint is constrained, and the $spares unclocked register pins are the spare flops' clocks"
 }
 
 # Every macro is fixed, inside the core, on the placement grid, clear of the other macros,

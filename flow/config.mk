@@ -58,6 +58,11 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
+# Spare modules ahead of detailed placement: a 10 by 10 grid over the core box, the 75 of it over the L, and
+# more where macros leave a point of the rows beyond 27 um
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+export FXE_SPARE_GRID = 10
+export FXE_SPARE_REACH = 27
 
 # CLOCK TREE
 # The SRAM clock pins come off clk before the tree and get buffers of their own after it, ahead of their

@@ -584,13 +584,33 @@ proc centre {pins} {
     return [list $x $y]
 }
 
-# Ungated clock nets that a buffer drives, as sources for late flops
+proc clock_gate_above {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} { return [$inst getName] }
+        if {![string match BUF* $master]} { return "" }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} { return "" }
+    }
+    return ""
+}
+
+# Clock nets that a buffer drives, ungated or by their clock gate, as sources for late flops
 set direct_nets {}
+set gated_nets [dict create]
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || $net eq $::clock_port_net} continue
     set driver [net_driver $net]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    if {[ungated $net]} { lappend direct_nets $net }
+    if {[ungated $net]} {
+        lappend direct_nets $net
+    } else {
+        set gate [clock_gate_above $net]
+        if {$gate ne ""} { dict lappend gated_nets $gate $net }
+    }
 }
 
 set port_limit 30e-12
@@ -603,9 +623,32 @@ set offsets [port_offsets $port_clock_pins $port_means]
 lassign [port_summary $offsets $port_limit] outside text
 utl::info FLW 938 "[llength $port_clock_pins] port registers on clk, $outside beyond 30 ps of the flop mean: $text"
 
+# Each round keeps a journal of its moves, so a round that widens the spread is taken back
+proc move_clock_pin {clock_pin net} {
+    lappend ::port_journal [list pin $clock_pin [$clock_pin getNet]]
+    $clock_pin disconnect
+    $clock_pin connect $net
+}
+
+proc port_buffer {name x y input} {
+    set buffer [new_buffer $name BUFx12_ASAP7_75t_L $x $y $input]
+    lappend ::port_journal [list buffer $buffer]
+    return $buffer
+}
+
+proc widest {offsets} {
+    set widest 0.0
+    foreach entry [dict values $offsets] {
+        foreach offset [dict values $entry] { set widest [expr {max($widest, abs($offset))}] }
+    }
+    return $widest
+}
+
 set lifted 0
 set delayed 0
 for {set round 0} {$round < 4 && $outside} {incr round} {
+    set ::port_journal {}
+    set before [widest $offsets]
     set late {}
     set early {}
     dict for {clock_pin entry} $offsets {
@@ -618,9 +661,9 @@ for {set round 0} {$round < 4 && $outside} {incr round} {
     }
 
     # Late: up past the leaf buffer, never past a clock gate. Where the net above runs far off, as on the
-    # long branch to the top of the northwest arm, an ungated flop takes a buffer of its own from the
-    # nearest ungated net within 80 um that arrives 20 to 120 ps ahead of the mean at SS. Delay buffers
-    # in the next rounds take up what it brings too early.
+    # long branches to the top of the northwest arm, the flops take a buffer of their own from the nearest
+    # net within 80 um below the same clock gate, or ungated for ungated flops, that arrives 20 to 120 ps
+    # ahead of the mean at SS. Delay buffers in the next rounds take up what it brings too early.
     dict for {net pins} $late {
         lassign [centre $pins] x y
         set driver [net_driver $net]
@@ -631,8 +674,7 @@ for {set round 0} {$round < 4 && $outside} {incr round} {
                 lassign [location [$above getInst]] above_x above_y
                 if {abs($above_x - $x) + abs($above_y - $y) < $port_reach} {
                     foreach clock_pin $pins {
-                        $clock_pin disconnect
-                        $clock_pin connect $upstream
+                        move_clock_pin $clock_pin $upstream
                         incr lifted
                     }
                     continue
@@ -640,39 +682,42 @@ for {set round 0} {$round < 4 && $outside} {incr round} {
             }
         }
         set source ""
+        set candidates {}
+        set gate [clock_gate_above $net]
         if {[ungated $net]} {
-            foreach candidate $direct_nets {
-                if {$candidate eq $net} continue
-                set driver [net_driver $candidate]
-                lassign [location [$driver getInst]] driver_x driver_y
-                set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-                if {$distance >= 2 * $port_reach || ($source ne "" && $distance >= $source_distance)} continue
-                set arrivals [corner_arrivals [sta::find_pin [$driver getName]]]
-                if {![dict exists $arrivals slow]} continue
-                set ahead [expr {[dict get $port_means slow] - [dict get $arrivals slow]}]
-                if {$ahead < 20e-12 || $ahead > 120e-12} continue
-                set source $candidate
-                set source_distance $distance
-            }
+            set candidates $direct_nets
+        } elseif {[dict exists $gated_nets $gate]} {
+            set candidates [dict get $gated_nets $gate]
+        }
+        foreach candidate $candidates {
+            if {$candidate eq $net} continue
+            set driver [net_driver $candidate]
+            lassign [location [$driver getInst]] driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$distance >= 2 * $port_reach || ($source ne "" && $distance >= $source_distance)} continue
+            set arrivals [corner_arrivals [sta::find_pin [$driver getName]]]
+            if {![dict exists $arrivals slow]} continue
+            set ahead [expr {[dict get $port_means slow] - [dict get $arrivals slow]}]
+            if {$ahead < 20e-12 || $ahead > 120e-12} continue
+            set source $candidate
+            set source_distance $distance
         }
         if {$source eq ""} {
             utl::warn FLW 937 "[llength $pins] late port registers on [$net getName] have no clock net near them to move to"
             continue
         }
-        set buffer [new_buffer "port_feed_[incr fed]_clk" BUFx12_ASAP7_75t_L $x $y $source]
+        set buffer [port_buffer "port_feed_[incr fed]_clk" $x $y $source]
         foreach clock_pin $pins {
-            $clock_pin disconnect
-            $clock_pin connect [[$buffer findITerm Y] getNet]
+            move_clock_pin $clock_pin [[$buffer findITerm Y] getNet]
         }
     }
 
     # Early: a buffer of their own, at their centre
     dict for {net pins} $early {
         lassign [centre $pins] x y
-        set buffer [new_buffer "port_delay_[incr delayed]_clk" BUFx12_ASAP7_75t_L $x $y $net]
+        set buffer [port_buffer "port_delay_[incr delayed]_clk" $x $y $net]
         foreach clock_pin $pins {
-            $clock_pin disconnect
-            $clock_pin connect [[$buffer findITerm Y] getNet]
+            move_clock_pin $clock_pin [[$buffer findITerm Y] getNet]
         }
     }
 
@@ -682,6 +727,28 @@ for {set round 0} {$round < 4 && $outside} {incr round} {
     set offsets [port_offsets $port_clock_pins $port_means]
     lassign [port_summary $offsets $port_limit] outside text
     utl::info FLW 936 "Round [expr {$round + 1}]: $lifted clock pins lifted, $fed feed and $delayed delay buffers, $outside beyond 30 ps: $text"
+    if {[widest $offsets] <= $before} continue
+
+    # Moves load the nets that feed them and can delay other port registers there
+    foreach step [lreverse $::port_journal] {
+        if {[lindex $step 0] eq "pin"} {
+            lassign $step kind clock_pin net
+            $clock_pin disconnect
+            $clock_pin connect $net
+        } else {
+            set buffer [lindex $step 1]
+            set net [[$buffer findITerm Y] getNet]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+        }
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set port_means [clock_means]
+    set offsets [port_offsets $port_clock_pins $port_means]
+    lassign [port_summary $offsets $port_limit] outside text
+    utl::info FLW 940 "Round [expr {$round + 1}] widened the spread and is taken back: $text"
+    break
 }
 utl::info FLW 935 "Port registers after balancing: $outside beyond 30 ps of the flop mean, $text"
 global_connect

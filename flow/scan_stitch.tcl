@@ -66,7 +66,7 @@ set domains [dict create clk {} cfg_clk {}]
 set negative {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![string match SDF* $master]} continue
+    if {![string match SDF* $master] || [string match spare_m* [$inst getName]]} continue
     if {[string match SDFL* $master]} { lappend negative [$inst getName] }
     set source [clock_source $inst]
     if {![dict exists $domains $source]} {

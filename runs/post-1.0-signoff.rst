@@ -4,7 +4,7 @@ post-1.0-signoff
 ``make signoff NUM_CORES=8 SIGNOFF_CORES=10`` as one command, on a clean clone of commit a975cde with an
 empty build folder, from 17:23 to 19:56 UTC on 2026-12-24 (153 minutes). It built the block from the RTL to
 GDS, ran the whole ``signoff run --record`` and then the project's own checks on the final database. It
-carries every change after v1.0 (README, "Changes after v1.0"), among them the design repair after the
+carries every change after release 1.0 (README, "Changes after release 1.0"), among them the design repair after the
 global-route step's timing repair (a975cde, flow/grt_post.tcl).
 
 The verdict is SIGNOFF FAIL, so the block is not signed off. 24 checks passed. ``rtl`` and ``clocks`` failed

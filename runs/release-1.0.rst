@@ -6,7 +6,7 @@ empty build folder, from 07:22 to 09:41 UTC on 2026-12-24 (138.5 minutes). It bu
 GDS, ran the whole ``signoff run --record`` and then the project's own checks on the final database. This
 is the closure run of the frozen RTL with the changes after freeze (doc/plan.rst), the clock tree with
 SRAM buffers of their own, and the flow of that commit. Commits after a2ffb00 up to the release change
-the Makefile's make options, run records and documents only (``git diff --stat a2ffb00 v1.0``).
+the Makefile's make options, run records and documents only (``git diff --stat a2ffb00 3580ded``, 3580ded being the commit that records the release).
 
 The verdict is SIGNOFF FAIL, so the block is not signed off. 24 checks passed, ``clocks`` failed, and
 ``slack``, ``electrical`` and ``rtl`` are open in signoff/pending.
@@ -293,7 +293,7 @@ Not run or not working
 Checked after the run
 ---------------------
 
-The commit after v1.0 packs the interpolator's four register arrays (``pair_left_x``, ``pair_left_y``,
+The commit after release 1.0 packs the interpolator's four register arrays (``pair_left_x``, ``pair_left_y``,
 ``pair_slope_x``, ``pair_slope_y``). On a clean clone with that change we ran ``make synth floorplan`` and
 ``signoff run --only rtl`` on the floorplan's database through a scratch copy of the configuration (not
 committed): rtl passed 7 of 7 items, with 151 of 42,265 compare points on 20,000 random cycles. The lock,

@@ -11,7 +11,7 @@ A first start on a clean clone of 5ea0f39 was stopped in synthesis, three minute
 pending change of 1858955 (the ``fxe:slack`` row, which would have failed its check once hold passed).
 
 The verdict is SIGNOFF PASS: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and record had
-nothing to judge. The block is signed off on this database, tagged v1.1. Two targets of the plan that
+nothing to judge. The block is signed off on this database, built from commit 1858955. Two targets of the plan that
 sign-off does not judge, the SRAM clock lead and the clock tree's insertion and skew, are still missed
 (below).
 

@@ -237,15 +237,18 @@ item "routing layers" [expr {![llength $layer_faults]}] \
 # SCAN FLOPS
 set plain {}
 set scan 0
+set spare 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDF* $master]} {
+    if {[string match spare_m* [$inst getName]]} {
+        if {[string match *DF* $master]} { incr spare }
+    } elseif {[string match SDF* $master]} {
         incr scan
     } elseif {[string match DFF* $master]} {
         lappend plain "[$inst getName] ($master)"
     }
 }
-item "scan flops" [expr {![llength $plain] && $scan > 0}] "$scan scan flops, [llength $plain] plain [lrange $plain 0 2]"
+item "scan flops" [expr {![llength $plain] && $scan > 0}] "$scan scan flops, [llength $plain] plain [lrange $plain 0 2], $spare spare flops outside the chains"
 item "no-scan flop kept out" [expr {[string first DFFHQx4 $::env(DONT_USE_CELLS)] >= 0}] \
     "DONT_USE_CELLS: $::env(DONT_USE_CELLS)"
 
@@ -358,6 +361,9 @@ set shortest [tcl::mathfunc::min {*}$core_lengths]
 set longest [tcl::mathfunc::max {*}$core_lengths]
 if {$longest - $shortest > 0.01 * $longest} {
     lappend chain_faults "clk chains from $shortest to $longest flops"
+}
+foreach flop [dict keys $chained] {
+    if {[string match spare_m* [$flop getName]]} { lappend chain_faults "chain [dict get $chained $flop] holds the spare [$flop getName]" }
 }
 item "scan chains" [expr {![llength $chain_faults]}] "lengths [join $chain_lengths { }] [lrange $chain_faults 0 3]"
 

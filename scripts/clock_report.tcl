@@ -90,6 +90,7 @@ set flop_arrival {}
 set clock_pins {}
 foreach inst [$block getInsts] {
     if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+    if {[string match spare_m* [$inst getName]]} continue
     set iterm [$inst findITerm CLK]
     if {$iterm eq "NULL"} continue
     set pin [sta::find_pin [$iterm getName]]

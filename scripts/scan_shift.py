@@ -23,6 +23,7 @@ PLAIN_STORAGE = re.compile(r"(DFF|DHL|DLL)\w*_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"(INV|CKINV)\w*_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"ICG\w*_ASAP7_75t_\w+$")
+SPARE = re.compile(r"spare_m\d+_")
 
 
 class CheckError(Exception):
@@ -627,7 +628,8 @@ def main():
 
         # STRUCTURE
         chains = [trace_chain(design, index) for index in range(len(CHAIN_CLOCKS))]
-        scan_flops = {name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.match(master)}
+        scan_flops = {name for name, (master, _) in netlist.instances.items()
+                      if SCAN_FLOP.match(master) and not SPARE.match(name)}
         chained = {flop for chain in chains for flop in chain["flops"]}
         outside = sorted(scan_flops - chained)
         if outside:

@@ -16,7 +16,7 @@ are in [runs/](runs/).
 
 ## Status: signed off (release 1.1)
 
-Release 1.1 (tag v1.1) is the block that `make signoff` built as one command from a clean clone of
+Release 1.1 is the block that `make signoff` built as one command from a clean clone of
 commit 1858955 (runs/release-1.1.rst). It gave SIGNOFF PASS with 28 checks passed, setup and hold met in
 both modes at SS, TT and FF, and no slew, capacitance or fanout miss. `signoff run --release` on the same
 build also gave SIGNOFF PASS. The project's own checks passed on that database (floorplan, layout with the crossbar track report, scan shift through all nine chains,
@@ -25,9 +25,9 @@ the plan that sign-off does not judge are missed after three tries each, and sta
 [signoff/pending](signoff/pending): the SRAM clock lead and the clock tree's insertion and skew. The
 hand-off views of the release are made by `make views` from its final database.
 
-The commits after 1858955 change the documents and run records only.
+The commits after 1858955 add spare cells to the layout for metal-only changes (doc/plan.rst, "Spare cells"), with their own check, `make check-spares`. They are built and signed off as release 1.2, and until its run is recorded every figure here is release 1.1's.
 
-Changes after v1.0 (doc/plan.rst):
+Changes after release 1.0 (doc/plan.rst):
 
 | change | what it was judged on | figure |
 |---|---|---|
@@ -90,12 +90,24 @@ package is installed from a registry.
 
 | command | what it does |
 |---|---|
-| `make ci` (`.ci/run`, which runs it with `make -j2`) | the test command: the lock, design, bench, coverage and mutant checks, the proofs, the interpolator's column-entry sweep, the four-state reset simulation with its bad case, and beside them synthesis through placement with the chains stitched, `signoff run --early` on the placed database, and the floorplan and scan target check with its bad case |
-| `make signoff` | the block to GDS, then the whole `signoff run --record` and the project's own checks (layout, clock report, ECO stage and its routing audit, floorplan, scan shift, proofs, column-entry sweep, four-state reset), each with its bad case; it takes hours and runs outside CI |
+| `make ci` (`.ci/run`, which runs it with `make -j2`) | the test command: the lock, design, bench, coverage and mutant checks, the proofs, the interpolator's column-entry sweep, the four-state reset simulation with its bad case, and beside them synthesis through placement with the chains stitched, `signoff run --early` on the placed database, the floorplan and scan target check with its bad case, and the spare-cell check on the placed database with its two bad copies |
+| `make signoff` | the block to GDS, then the whole `signoff run --record` and the project's own checks (layout, spare cells, clock report, ECO stage and its routing audit, floorplan, scan shift, proofs, column-entry sweep, four-state reset), each with its bad case; it takes hours and runs outside CI |
 | `make views`, `make test-views` | the hand-off views from the final database into `build/views`, and their check on bad copies |
 | `make bench`, `make formal`, `make vinterp-entry` | the bench alone (`signoff run --only design,bench`), the proofs alone, the column-entry sweep alone |
 | `make place`, `make grt`, `make gds` | the flow into `build/flow`, to placement, global route or GDS |
+| `make check-spares`, `make test-check-spares` | the spare cells on the final database (`FXE_CHECK_ODB=` for another): count by kind, ties, open outputs, no clock or chain, dont_touch, Vt and the largest distance from a row to a module, then two bad copies |
 | `make check-layout`, `make clock-report`, `make scan-shift`, `make reset-xstate`, `make test-eco`, `make test-eco-route` | one own check on the final database or the RTL; `test-eco` runs the ECO stage on two bad copies of the routed database, and `test-eco-route` the routed repair's audit on three bad inputs |
 | `make route-picture`, `make congestion-picture` | the pictures in runs/ |
 
 `build/` can be a link to a cache folder. Everything in it is rebuilt from the committed files.
+
+## Releases
+
+| release | commit | run record | verdict |
+|---|---|---|---|
+| 1.0 | a2ffb00 | [runs/release-1.0.rst](runs/release-1.0.rst) | SIGNOFF FAIL (setup -62.7 ps at SS on 21 endpoints) |
+| 1.1 | 1858955 | [runs/release-1.1.rst](runs/release-1.1.rst) | SIGNOFF PASS |
+
+A release is the commit that its run built. It stays buildable from that commit, for example
+`git checkout 1858955 && make signoff` (about 3.5 hours on 8 cores, with about 42 GB of memory at
+detailed routing and in the ECO stage). `make views` then writes its hand-off views.
