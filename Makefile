@@ -17,7 +17,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/fxe/base
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 
-.PHONY: ci ci-rtl ci-flow formal vinterp-entry bench function synth floorplan place cts grt route gds signoff flow-ci check-floorplan test-check-floorplan check-layout test-check-layout reset-xstate reset-xstate-netlist test-reset-xstate scan-netlist scan-shift test-scan-shift route-trial timing-report place-picture
+.PHONY: ci ci-rtl ci-flow formal vinterp-entry bench function synth floorplan place cts grt route gds signoff flow-ci check-floorplan test-check-floorplan check-layout test-check-layout reset-xstate reset-xstate-netlist test-reset-xstate scan-netlist scan-shift test-scan-shift route-trial timing-report place-picture spares-picture
 
 # FLOW
 synth:
@@ -78,6 +78,14 @@ PICTURE ?= $(FLOW_WORK)/place.png
 place-picture: place
 	PICTURE_ODB=$(PLACED_ODB) PICTURE_SHAPES=$(FLOW_WORK)/place_shapes.txt openroad -no_init -exit flow/place_picture.tcl
 	klayout -zz -r flow/place_picture.py -rd shapes=$(FLOW_WORK)/place_shapes.txt -rd out=$(PICTURE)
+
+# Spare modules over the rows and macros of a database: make spares-picture PICTURE=runs/NAME-spares.png
+SPARES_ODB ?= $(FINAL_ODB)
+
+spares-picture:
+	PICTURE_ODB=$(SPARES_ODB) PICTURE_SHAPES=$(FLOW_WORK)/spare_shapes.txt PICTURE_SPARES=1 \
+		openroad -no_init -exit flow/place_picture.tcl
+	klayout -zz -r flow/place_picture.py -rd shapes=$(FLOW_WORK)/spare_shapes.txt -rd out=$(PICTURE)
 
 # Global route without a clock tree, for the crossbar wiring at the first placement
 route-trial: place

@@ -1,5 +1,6 @@
 # Writes the outlines of a placed design for flow/place_picture.py, one shape a line in microns:
-# KIND x0 y0 x1 y1, with KIND die, cell, macro, region or pin.
+# KIND x0 y0 x1 y1, with KIND row, cell, spare, macro, region or pin. With PICTURE_SPARES set, the
+# other cells are left out.
 read_db $::env(PICTURE_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -14,8 +15,15 @@ proc write_box {out kind box} {
 foreach row [$block getRows] {
     write_box $out row [$row getBBox]
 }
+set logic [expr {![info exists ::env(PICTURE_SPARES)]}]
 foreach inst [$block getInsts] {
-    write_box $out [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}] [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+        write_box $out macro [$inst getBBox]
+    } elseif {[string match spare_m* [$inst getName]]} {
+        write_box $out spare [$inst getBBox]
+    } elseif {$logic} {
+        write_box $out cell [$inst getBBox]
+    }
 }
 foreach region [$block getRegions] {
     foreach box [$region getBoundaries] { write_box $out region $box }
