@@ -18,7 +18,7 @@ place_pin -pin_name $pin -layer M4 -location [list [expr {$size / 2}] 10.044] -p
 # A scan flop in the middle of a chain also takes its scan input from scan_in[0]
 set scan_port_net [[$block findBTerm {scan_in[0]}] getNet]
 foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_m* [$inst getName]]} continue
     set scan_net [[$inst findITerm SI] getNet]
     if {$scan_net ne "NULL" && ![llength [$scan_net getBTerms]]} {
         set victim $inst

@@ -7,6 +7,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {[$master isBlock] || [$master getType] ne "CORE" || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+    if {[$inst isDoNotTouch]} continue
     lappend logic $inst
 }
 set wanted [expr {int(ceil([llength $logic] * ($::env(SLVT_LIMIT_PCT) + 5) / 100.0))}]
