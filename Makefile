@@ -416,7 +416,8 @@ VIEWS_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	VIEWS_WORK=$(VIEWS_WORK) \
 	run
 
-.PHONY: views views-parasitics views-sdc views-liberty views-abstract check-views test-views
+.PHONY: views views-parasitics views-sdc views-liberty views-abstract check-views test-views \
+	views-top check-top test-top
 
 $(FINAL_ODB):
 	$(MAKE) gds
@@ -424,10 +425,12 @@ $(FINAL_ODB):
 views: views-liberty views-abstract
 	cp $(dir $(FINAL_ODB))6_final.gds $(VIEWS_WORK)/fxe.gds
 	$(MAKE) --no-print-directory check-views
+	$(MAKE) --no-print-directory check-top
 	ls -l $(addprefix $(VIEWS_WORK)/,$(VIEWS_FILES))
 
-VIEWS_FILES = fxe.gds fxe.lef fxe_SS.lib fxe_FF.lib fxe.v fxe_physical.v fxe_SS.spef fxe_TT.spef fxe_FF.spef \
-	fxe_func.sdc fxe_shift.sdc
+VIEWS_MODELS = fxe_SS.lib fxe_FF.lib fxe_shift_SS.lib fxe_shift_FF.lib
+VIEWS_FILES = fxe.gds fxe.lef $(VIEWS_MODELS) $(VIEWS_MODELS:.lib=_min.lib) fxe.v fxe_physical.v \
+	fxe_SS.spef fxe_TT.spef fxe_FF.spef fxe_func.sdc fxe_shift.sdc
 
 views-parasitics: $(FINAL_ODB)
 	mkdir -p $(VIEWS_WORK)
@@ -439,12 +442,15 @@ views-sdc: views-parasitics
 			VIEWS_MODE=$$mode VIEWS_MODE_SDC=$(CURDIR)/flow/fxe_$$mode.sdc || exit 1; \
 	done
 
-# write_timing_model counts the clock ports' driving cell into every arc, so the model's SDC has none there
+# write_timing_model counts each port's driving cell into its arcs, the clock ports' into every arc, so the
+# model's SDC has none. The top's own drivers stand in their place.
 views-liberty: views-sdc
-	grep -v -E 'set_driving_cell .*\[get_ports \{(clk|cfg_clk)\}\]' $(VIEWS_WORK)/fxe_func.sdc > $(VIEWS_WORK)/model.sdc
-	for corner in SS FF; do \
-		$(VIEWS_ORFS) RUN_SCRIPT=$(CURDIR)/flow/views_liberty.tcl RUN_LOG_NAME_STEM=liberty_$$corner \
-			VIEWS_CORNER=$$corner || exit 1; \
+	for mode in func shift; do \
+		grep -v -E '^set_driving_cell ' $(VIEWS_WORK)/fxe_$$mode.sdc > $(VIEWS_WORK)/model_$$mode.sdc; \
+		for corner in SS FF; do \
+			$(VIEWS_ORFS) RUN_SCRIPT=$(CURDIR)/flow/views_liberty.tcl RUN_LOG_NAME_STEM=liberty_$${mode}_$$corner \
+				VIEWS_CORNER=$$corner VIEWS_MODE=$$mode || exit 1; \
+		done; \
 	done
 
 views-abstract: $(FINAL_ODB)
@@ -454,7 +460,7 @@ views-abstract: $(FINAL_ODB)
 # VIEWS CHECK
 # Checks the views named by CHECK_LEF, CHECK_LIBERTY, CHECK_SDC and CHECK_SPEF against the netlist and the die
 CHECK_LEF ?= $(VIEWS_WORK)/fxe.lef
-CHECK_LIBERTY ?= $(VIEWS_WORK)/fxe_SS.lib $(VIEWS_WORK)/fxe_FF.lib
+CHECK_LIBERTY ?= $(addprefix $(VIEWS_WORK)/,$(VIEWS_MODELS) $(VIEWS_MODELS:.lib=_min.lib))
 CHECK_SDC ?= $(VIEWS_WORK)/fxe_func.sdc $(VIEWS_WORK)/fxe_shift.sdc
 CHECK_SPEF ?= $(VIEWS_WORK)/fxe_SS.spef $(VIEWS_WORK)/fxe_TT.spef $(VIEWS_WORK)/fxe_FF.spef
 CHECK_WORK ?= $(VIEWS_WORK)/check
@@ -482,3 +488,48 @@ test-views:
 			{ tail -5 $(VIEWS_BAD)/$$copy.txt; echo "check_views failed $$copy, but not on $$item"; exit 1; }; \
 		echo "check_views rejected $$copy on $$item, as it must"; \
 	done
+
+# TOP
+# A small top holds the block once, with a register on every port. check-top places and routes it globally
+# on the LEF, then times its interface with the models and flat with the netlist and SPEF, at SS and FF in
+# both modes. The tolerance covers the input slew, the output port nets and the clock pin's slew, which
+# the models leave out.
+TOP_WORK ?= $(VIEWS_WORK)/top
+TOP_MODEL_FOLDER ?= $(VIEWS_WORK)
+TOP_MODES ?= func shift
+TOP_TOLERANCE = SS:30 FF:15
+TOP_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+TOP_CELLS = $(TOP_LIBERTY)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(TOP_LIBERTY)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
+
+views-top:
+	mkdir -p $(TOP_WORK)
+	yosys -q -l $(TOP_WORK)/yosys.log -p "$(foreach file,$(TOP_CELLS) $(VIEWS_WORK)/fxe_SS.lib,read_liberty -lib $(file); ) \
+		read_verilog -sv tests/top/fxe_top.sv; hierarchy -check -top fxe_top; proc; flatten; setattr -set keep 1 t:*; \
+		rename -hide w:*_launch w:*_capture t:DFFHQNx1_ASAP7_75t_L t:BUFx2_ASAP7_75t_L; \
+		rename -enumerate -pattern flop_% t:DFFHQNx1_ASAP7_75t_L; rename -enumerate -pattern drive_% t:BUFx2_ASAP7_75t_L; \
+		opt_clean -purge; write_verilog -noattr -noexpr $(TOP_WORK)/fxe_top.v"
+	$(VIEWS_ORFS) RUN_SCRIPT=$(CURDIR)/tests/top/fxe_top_layout.tcl RUN_LOG_NAME_STEM=top_layout \
+		TOP_WORK=$(TOP_WORK) TOP_NETLIST=$(TOP_WORK)/fxe_top.v TOP_BLOCK_LEF=$(VIEWS_WORK)/fxe.lef
+
+check-top: views-top
+	$(VIEWS_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/check_top.py RUN_LOG_NAME_STEM=$(notdir $(TOP_WORK))_timing \
+		TOP_WORK=$(TOP_WORK) TOP_NETLIST=$(TOP_WORK)/fxe_top.v TOP_BLOCK_NETLIST=$(VIEWS_WORK)/fxe.v \
+		TOP_SPEF_FOLDER=$(VIEWS_WORK) TOP_MODEL_FOLDER=$(TOP_MODEL_FOLDER) TOP_SDC_FOLDER=$(CURDIR)/tests/top \
+		TOP_MODES='$(TOP_MODES)' TOP_TOLERANCE='$(TOP_TOLERANCE)' TOP_JOBS=4
+
+# The models written from an SDC that keeps the clock ports' driving cell must fail on the comparison
+test-top:
+	python3 tests/cases/top_clock_drive.py $(VIEWS_WORK) $(VIEWS_BAD)/top_models
+	for corner in SS FF; do \
+		$(VIEWS_ORFS) RUN_SCRIPT=$(CURDIR)/flow/views_liberty.tcl RUN_LOG_NAME_STEM=bad_liberty_$$corner \
+			VIEWS_WORK=$(VIEWS_BAD)/top_models VIEWS_CORNER=$$corner VIEWS_MODE=func || exit 1; \
+	done
+	if $(MAKE) --no-print-directory check-top TOP_MODEL_FOLDER=$(VIEWS_BAD)/top_models TOP_WORK=$(VIEWS_BAD)/top \
+		TOP_MODES=func \
+		> $(VIEWS_BAD)/top.txt 2>&1; then \
+		echo "check_top passed the models with the clock ports' driving cell"; exit 1; \
+	fi
+	grep -E '^(ok|MISS) ' $(VIEWS_BAD)/top.txt
+	grep -q '^MISS  func SS model against flat' $(VIEWS_BAD)/top.txt || \
+		{ tail -5 $(VIEWS_BAD)/top.txt; echo "check_top failed the bad models, but not on the comparison"; exit 1; }
+	echo "check_top rejected the models with the clock ports' driving cell on the comparison, as it must"

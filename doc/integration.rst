@@ -244,9 +244,10 @@ Views
      - ``write_abstract_lef -bloat_occupied_layers``, with its obstructions replaced by the die polygon
        on M1 to M8 (``flow/views_abstract.py``)
    * - timing models
-     - ``fxe_SS.lib``, ``fxe_FF.lib``
-     - ``write_timing_model`` on the routed block with its SPEF, one corner per session
-       (``flow/views_liberty.tcl``)
+     - ``fxe_SS.lib``, ``fxe_FF.lib`` (``func``), ``fxe_shift_SS.lib``, ``fxe_shift_FF.lib`` (``shift``),
+       and a ``_min`` view of each for hold
+     - ``write_timing_model`` on the routed block with its SPEF and derated delays, one mode and corner
+       per session (``flow/views_liberty.tcl``)
    * - netlists
      - ``fxe.v``, ``fxe_physical.v``
      - ``write_verilog``, without and with the cells that have no signal pin (fill, taps, decap)
@@ -262,14 +263,24 @@ Layout. The SRAMs are the kit's abstract macros and have no layout of their own.
 empty cells named ``fakeram_256x128`` (8 placements) and ``fakeregfile_128x64`` (2), placed in R0, R180,
 MX and MY. The SoC's merge must supply those cells by name.
 
-Timing models. Each corner is written in its own session, because with both loaded the fast model gets
-the slow clock-to-output. The model's SDC is ``fxe_func.sdc`` without the driving cell on ``clk`` and
-``cfg_clk``, since the model would count that cell into every arc (about 25 ps). Because ``func`` holds
-``scan_en`` and ``scan_mode`` at 0, the models have no arcs on those two pins, so shift at the top must
-be timed on the netlist with its SPEF and ``fxe_shift.sdc``. The models already contain the block's 5%
-derates and the SRAMs' extra 10%, so the top must not derate the ``fxe`` cell again. Each model's
-``area`` is not the outline's and must not be used for floorplanning. ``write_timing_model`` gives
-``VDD`` and ``VSS`` as plain inputs, which the netlist does not have, so they are rewritten as pg_pins.
+Timing models. Each mode and corner is written in its own session, because with both corners loaded the
+fast model gets the slow clock-to-output. ``write_timing_model`` sets the SDC's derates aside, so the
+corner's delays are written as SDF, derated as the SDC derates them (5% on cells and nets, 15% on the
+SRAMs) and read back as annotations before the model is written. The models therefore carry the block's
+derates, and the top must not derate the ``fxe`` instance again. It sets its own derates and then
+``set_timing_derate -early -cell_delay 1.0`` and ``-late -cell_delay 1.0`` on the instance. Cell checks
+are not derated by the block's SDC, so the model's setup and hold arcs need nothing.
+
+``write_timing_model`` counts a port's driving cell into the port's arcs, and the clock ports' into
+every arc, so the model's SDC keeps no ``set_driving_cell``. The top's own drivers then stand in their
+place, and each input is meant to be driven by a BUFx2_ASAP7_75t_L as the budgets assume. Liberty holds
+one delay an arc, and the model takes the latest path to each output. Each ``_min`` view moves the
+clock-to-output tables down to the earliest arrival, and the top reads it with ``read_liberty -min``
+after the model itself. The ``func`` models hold ``scan_en`` and ``scan_mode`` at 0 and have no arcs on
+them, and the ``shift`` models hold both at 1, so each mode at the top is timed with its own models.
+Each model's ``area`` is not the outline's and must not be used for floorplanning. ``write_timing_model``
+gives ``VDD`` and ``VSS`` as plain inputs, which the netlist does not have, so they are rewritten as
+pg_pins.
 
 Constraints. The flow's SDC finds the mean clock arrival with a helper from the sign-off installation,
 which the integrator does not have. The written copies keep the register that the helper chose as each
@@ -282,19 +293,78 @@ without physical cells. It requires the following.
 
 - The LEF's and the models' signal pins equal the netlist's ports by name and direction.
 - Each LEF pin lies on its layer in the final database, and the supply pins lie on M9.
-- The models give ``VDD`` and ``VSS`` as pg_pins.
+- The models and their ``_min`` views give ``VDD`` and ``VSS`` as pg_pins.
 - The LEF's obstructions on each of M1 to M7 equal the die polygon of the final database.
 - Every file reads without a warning or an error, and no SDC sources the helper or calls it.
 - Every SPEF names only nets of the netlist and leaves no driver with loads unannotated.
 
 Read in OpenSTA on the first-pass database, ``fxe.v`` with ``fxe_SS.spef`` or ``fxe_FF.spef`` and
 ``fxe_func.sdc`` gave the same worst setup and hold endpoints and slacks as sign-off in
-runs/first-pass.rst, so the written budgets and parasitics match what sign-off timed. The Liberty models
-have not been compared with flat timing.
+runs/first-pass.rst, so the written budgets and parasitics match what sign-off timed.
 
 ``make test-views`` runs on views that ``make views`` has built. It shows the check failing on a LEF
 without ``pix_tvalid``, a LEF obstructed over its bounding box, an SDC that names a missing port, the
 flow's own SDC with its helper, and a SPEF that names a net the netlist lacks and annotates no other.
+
+``make views`` then runs ``make check-top``, which reads the views into a small top (``tests/top``). The
+top holds the block 21.6 um inside its die, with a DFFHQNx1 on every port, each input driven through a
+BUFx2_ASAP7_75t_L and every port net 10 um of wire. ``tests/top/fxe_top_layout.tcl`` places it on
+``fxe.lef`` and routes it globally, and ``scripts/check_top.py`` times its interface at SS and FF in both
+modes, once with the models and once flat with ``fxe.v`` and the block's SPEF (``read_spef -path``). For
+each block input it compares the setup and hold slack of the worst path through the pin, and for each
+output the slack at the top's capture register. A port without a path in either timing must be one that
+the block leaves unread or ties off, a scan control that the mode holds, or a reset's hold check, and
+any other row without a match fails. The tolerance is derived in the plan (30 ps at SS, 15 ps at FF).
+OpenSTA keys a net's parasitics on its top-level net, so ``read_spef -path`` alone leaves the block's port
+nets out of flat timing. The check writes each top net with the block's port net stitched in, and reads
+the block's SPEF without its port nets.
+
+``make test-top`` writes the ``func`` models again from an SDC that keeps the driving cell on ``clk`` and
+``cfg_clk`` and shows ``check-top`` failing on the comparison.
+
+Integration on the LEF. The global placer and ``cut_rows`` take the whole ``SIZE`` box as blocked, and
+the detailed placer does too, unless the master has obstructions on an overlap layer. With the LEF as
+written, no cell stayed in the notch. The top's steps are as follows.
+
+- Create an overlap layer in the technology (``odb::dbTechLayer_create`` with type ``OVERLAP``) and read a
+  copy of ``fxe.lef`` whose obstructions also give the M1 polygon on that layer.
+- Place the block as ``FIRM`` and keep the rows over the notch, so do not run ``cut_rows`` over it.
+- Run the global placer, which keeps its cells out of the bounding box. Then put the cells that belong in
+  the notch at their places there (the check puts each register of a notch pin 3 um from its pin) and
+  run ``detailed_placement``, which keeps them in the notch.
+- ``check_placement`` fails the block's padding (DPL-0011) once a cell stands in the notch, because it
+  measures the bounding box, so judge placement by the detailed placer's own report.
+- Global routing reads the obstructions on M1 to M8 and routes over the notch and to its pins.
+
+Shift at the top. ``scan_mode`` holds every clock gate open, and OpenSTA passes no clock edge through a
+gate whose test enable is held at 1. The registers behind the gates (the stream ports' own) therefore
+have no clock in shift, neither in the ``shift`` models nor in flat timing in OpenSTA. The ``shift``
+models hold 317 setup arcs but only 32 clock-to-output arcs (``frame_tready``, ``vec_tready``,
+``reg_ack``, 28 bits of ``reg_rdata`` and ``scan_out[8]``), so ``scan_out[7:0]`` and the pixel stream have
+none. The top must time those shift paths with a tool that passes the gates, or take them from sign-off,
+which times them. ``check-top`` counts these rows apart and accepts them in ``shift`` only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (block database of release 1.1, commit 1858955)
+     - value
+   * - worst model against flat, ``func`` and ``shift``, SS
+     - setup -20.0 ps, hold +13.7 ps (``scan_out[8]``), tolerance 30 ps
+   * - worst model against flat, ``func`` and ``shift``, FF
+     - setup -13.0 ps, hold +8.2 ps (``scan_out[8]``), tolerance 15 ps
+   * - rows compared, ``func`` and ``shift``
+     - 1,214 and 696 at each corner
+   * - top cells, in the notch
+     - 1,068 (686 DFFHQNx1, 382 BUFx2), 261
+   * - top global route, M2 to M7
+     - 0 overflow, 4,017 um
+   * - block pins reached
+     - 332 west, 95 south, 133 and 128 on the notch's vertical and horizontal edges
+
+A negative setup or positive hold difference means the model is the more pessimistic for setup and the
+less for hold. The remaining differences come from the port nets of the outputs and the slew at the
+inputs, which the model leaves out (runs/views-top.rst).
 
 Corners
 -------
@@ -351,5 +421,3 @@ Sign-off passed. Two targets of the plan that it does not judge are missed and s
   period.
 - SRAM clock leads are 32.6 to 100.9 ps at SS and 12.7 to 49.1 ps at FF, not 30 to 60 ps. Hold passes at
   every SRAM input, the closest at FF by 1.9 ps at ``u_grid_ram1``'s read address.
-
-No top has read the views yet.

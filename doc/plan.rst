@@ -635,3 +635,56 @@ and four more down to -0.6 ps) and two lane sums (-0.2 ps and below). None of th
 the changed logic. This is a global-route estimate, and the change has not been taken through detailed
 routing or sign-off.
 
+Timing models against flat timing
+---------------------------------
+
+The models are checked on a small top (``tests/top``) that holds the block once. Each input is launched
+by a DFFHQNx1 through the BUFx2_ASAP7_75t_L that the block's budgets assume, and each output is captured
+by a DFFHQNx1. Every port net of the top is 10 um of wire at the kit's signal RC (323 ohm, 1.7 fF).
+``make check-top`` times the top at SS and FF, once with the models and once flat with ``fxe.v`` and the
+block's SPEF, and compares the setup and hold slack of every interface path. The block's derates apply
+to the whole design in flat timing. With the models they apply to the top's own cells and nets only,
+because the model's arcs carry them.
+
+A path through the block's interface is either an input path or an output path, so the tolerance is the
+larger of the two effects below that the model leaves out, plus the clock pin's effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - left out of the model
+     - how it is bounded
+     - SS (ps)
+     - FF (ps)
+   * - slew at a data input
+     - The model is written with an ideal edge at each input, since ``write_timing_model`` would count a
+       driving cell's delay into the arc. The top's BUFx2 reaches a pin with up to 94 ps of slew at SS
+       and 50 ps at FF (``vec_tvalid``, 13.7 fF). A BUFx2 or BUFx12f first stage gains at most 0.25 ps
+       per ps of input slew at SS and 0.15 at FF (kit tables, 5 to 40 ps).
+     - 23
+     - 8
+   * - resistance of an output's port net
+     - The model gives each output's port net as pin capacitance, so the top loads the block's driver
+       with all of it at once. Flat timing sees the far part behind the net's resistance. The longest
+       output port nets hold up to 16 fF of wire over up to 1.6 kohm, and we take 10 fF of it as shielded.
+       The BUFx2 output drivers gain 2.6 ps per fF at SS and 1.2 ps per fF at FF.
+     - 26
+     - 12
+   * - slew at the clock pin
+     - The model's insertion delay is for an ideal edge at ``clk`` and ``cfg_clk``. The top's clock
+       reaches the pin with 15 ps of slew, which the root buffer (BUFx12) turns into up to 0.2 ps per ps
+       at SS and 0.15 at FF.
+     - 3
+     - 2
+   * - tolerance
+     - the larger of the first two, plus the third, rounded up to 5 ps
+     - 30
+     - 15
+
+The derates themselves are not a source of difference. ``write_timing_model`` sets the SDC's derates
+aside while it builds the model, so ``flow/views_liberty.tcl`` writes the corner's delays as SDF, derates
+them as the SDC does (0.95 and 1.05 on cells and nets, 0.85 and 1.15 on the SRAM cells) and reads them
+back as annotations before the model is written. Liberty holds one delay an arc, and the model takes the
+latest path to each output, which left hold at the top's capture registers up to 287 ps optimistic at
+SS. The ``_min`` view therefore moves each clock-to-output table down by the spread between the latest
+and the earliest arrival at the pin, and the top reads it with ``read_liberty -min``.

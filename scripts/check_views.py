@@ -74,14 +74,18 @@ library_names = []
 for index, path in enumerate(views["liberty"]):
     found = re.search(r"^\s*library\s*\(\s*\"?(\w+)", open(path).read(), flags=re.M)
     library_names.append(found[1] if found else "none")
-    script += f"""
+lines = run("sta", "ports.tcl", script)
+
+# Each model is read alone, as a top reads one mode's models: OpenSTA matches cells of one name across
+# libraries and warns where the modes' arcs differ.
+for index, path in enumerate(views["liberty"]):
+    lines += run("sta", f"liberty{index}.tcl", capture + f"""
 capture liberty{index} {{ read_liberty {path} }}
-foreach pin [get_lib_pins -quiet {library_names[-1]}/fxe/*] {{
+foreach pin [get_lib_pins -quiet {library_names[index]}/fxe/*] {{
     if {{[$pin is_bus]}} continue
     puts "LIBPIN {index} [get_name $pin] [get_property $pin direction]"
 }}
-"""
-lines = run("sta", "ports.tcl", script)
+""")
 ports = {}
 for line in lines:
     if line.startswith("PORT "):

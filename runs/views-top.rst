@@ -1,0 +1,118 @@
+views-top
+=========
+
+``make views`` on the final database of release 1.1 (commit 1858955, ``6_final.odb`` of its build), with
+the views rebuilt from that database into an empty folder, and then ``make check-views``,
+``make check-top`` and ``make test-top`` on the same views, on 2 to 4 threads. ``check-top`` reads the
+views into the small top of ``tests/top``, places and routes it globally and compares the interface timing
+of the models with flat timing at SS and FF in both modes.
+
+Models against flat timing
+--------------------------
+
+The first comparison read the release's own models. They missed by far, and four causes were found in
+turn, each on ``func`` at SS and FF with the same flat timing.
+
+- ``write_timing_model`` sets the SDC's derates aside while it builds the model. A model written with
+  and without ``set_timing_derate`` came out equal, so the release's models were nominal. The views
+  script now writes the corner's delays as SDF, derates them as the SDC does and reads them back as
+  annotations before the model is written.
+- Liberty holds one delay an arc, and the model takes the latest path to each output. Hold at the top's
+  capture registers of ``pix_tdata`` was up to 287 ps optimistic at SS. Each model now has a ``_min`` view
+  whose clock-to-output tables are moved down to the earliest arrival, read with ``read_liberty -min``.
+- The model counts each input's driving cell (BUFx2) into its arcs, as it does the clock ports'. With the
+  top's own BUFx2 in front of ``vec_tvalid`` (13.7 fF) the model was 36 ps pessimistic at SS. The model's
+  SDC now has no driving cell at all.
+- ``read_spef -path`` keys a port net's parasitics on the top's net, so flat timing left the block's port
+  nets out (``vec_tvalid``'s is 40 ps long). The check now stitches each port net into the top's net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - models, ``func``
+     - worst setup difference SS / FF (ps)
+     - worst hold difference SS / FF (ps)
+   * - release 1.1 (nominal, latest path only)
+     - +42.1 / +33.2
+     - +286.9 / +183.7
+   * - derated, ``_min`` view, input driving cell kept
+     - -36.2 / -15.2
+     - +29.4 / +16.1
+   * - derated, ``_min`` view, no driving cell (as written now)
+     - -20.0 / -13.0
+     - +13.7 / +8.2
+
+A positive difference is the model's slack above flat timing's. In ``shift`` the 696 rows that have a
+path give the same worst differences, at ``scan_out[8]``. The tolerance derived in the plan is
+30 ps at SS and 15 ps at FF. What is left is on the output side, where the model gives each port net as
+lumped pin capacitance (``scan_out[8]`` -20.0 ps at SS), and on the inputs' slew (``reg_write`` +9.0 ps).
+
+Shift mode
+----------
+
+``write_timing_model`` on ``fxe_shift.sdc`` gives models of their own (``fxe_shift_SS.lib``,
+``fxe_shift_FF.lib``). With ``scan_en`` and ``scan_mode`` at 1 they hold 317 setup arcs and 32
+clock-to-output arcs, against 324 and 284 in ``func``. ``scan_mode`` holds the clock gates open, and
+OpenSTA passes no edge through a gate whose test enable is held at 1, so the registers behind the gates,
+``scan_out[7:0]``'s and the pixel stream's among them, are unclocked in shift, in flat timing as in the
+model. The 518 such rows at each corner have no path in either and are counted apart, and the notes list
+the gap for the top.
+Read together with the ``func`` models in one OpenSTA session, they drew Warning 1111 for every arc that
+the modes do not share, so ``check-views`` now reads each model in a session of its own.
+
+The top on the LEF
+------------------
+
+The top is 318.6 um square with the block at (21.6, 21.6). Its 686 DFFHQNx1 and 382 BUFx2 are placed
+by ``global_placement`` and ``detailed_placement`` and routed by ``global_route`` on M2 to M7.
+
+We first placed it on ``fxe.lef`` as written. The global placer counted the whole bounding box as fixed
+(78,183 um2 of fixed area, where the L is 56,884 um2), ``cut_rows`` removed the rows under the box, and
+no cell went into the notch. With the rows kept, 260 registers moved by script into the notch were all
+moved out again by ``detailed_placement``. So ``SIZE`` decided, and the obstructions on M1 to M8 only
+steer the router. With the L also given on an ``OVERLAP`` layer in a copy of the LEF, the detailed
+placer kept all 260 in the notch, while the global placer still kept the box. The top's script takes
+these steps (doc/integration.rst lists them for the integrator).
+
+The global route of the top has no overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells, in the notch
+     - 1,068 (686 DFFHQNx1, 382 BUFx2), 261
+   * - global route, M2 to M7
+     - 0 overflow, 4,017 um, 5,646 vias
+   * - block pins reached by routed nets
+     - 332 west, 95 south, 133 on the notch's vertical edge, 128 on its horizontal edge
+
+``check_placement`` failed the block's padding (DPL-0011) as soon as cells stood in the notch, since it
+measures the bounding box, so the top's script judges placement by ``detailed_placement``'s report (no
+failures).
+
+The check on a bad model
+------------------------
+
+``make test-top`` wrote the ``func`` models again from an SDC that keeps the BUFx2 driving cell on
+``clk`` and ``cfg_clk``, and ran ``check-top`` on them. It failed on the comparison, as it must:
+
+::
+
+    MISS  func SS model against flat         worst setup -83.3 ps at scan_out[0], hold -71.4 ps at vec_tuser[1], 1214 rows, tolerance 30 ps
+    MISS  func FF model against flat         worst setup -36.8 ps at scan_out[2], hold +29.1 ps at pix_tdata[230], 1214 rows, tolerance 15 ps
+    check_top rejected the models with the clock ports' driving cell on the comparison, as it must
+
+The BUFx2 drives the 19.7 fF of the block's ``clk`` port from an ideal edge, so the error is about 60 to
+80 ps on ``clk`` at SS rather than the 25 ps of a lighter clock port.
+
+Not run
+-------
+
+The views were built once by ``make views`` from the database. That run stopped at ``check-views``, which
+then read all models in one session and failed on Warning 1111 between the modes. After the fix,
+``check-views``, ``check-top`` and ``test-top`` were run again on the same views, and ``make views`` was not
+repeated from its start. ``read_sdf`` warns (STA-0191) on the plain IOPATH lines that ``write_sdf`` puts
+beside the conditional ones of some AO and OA cells, and those arcs keep their computed delay; the
+differences above include this. The top was not routed in detail, and no SDF of the top was written.
