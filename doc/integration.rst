@@ -222,6 +222,29 @@ every clock gate open and passes each reset pin straight past its synchronizer, 
 resets. In functional use both are 0. Capture with ``scan_mode = 1`` and ``scan_en = 0`` is not a timed
 mode, so at-speed capture is not covered.
 
+Spare cells
+-----------
+
+The layout carries 80 modules of spare gates for a fix made in metal only. Each module holds 14 LVT cells:
+two INVx2, two NAND2x1, a NOR2x1, an AOI22x1, an OAI22x1, an XNOR2x1, an AO22x1, a BUFx4f, two SDFHx1
+scan flops and a TIEHIx1 and TIELOx1. That is 1,120 cells, about 1.1% of the block's. The modules stand
+on a 27.1 um grid over the L, 75 of them, and 5 more sit where macros left a hole, so every point of the
+rows is within 30 um (Manhattan) of a module. Over a pair of line-buffer banks, or over bank 7 at the
+east edge, the nearest module is up to 38 um away. Their names are ``spare_mNN_KIND_I`` (for example
+``spare_m07_nand2_1``), so a comparison can leave out ``spare_m*``.
+
+Gate inputs sit on the module's TIEHI net and the flops' inputs, clock, scan enable and scan input
+included, on its TIELO net. Outputs are open. The spare flops take no clock and belong to no scan
+chain, and the gates, ties and tie nets are dont_touch. The netlists ``fxe.v`` and ``fxe_physical.v``
+include them, and the timing models and SDC do not see them.
+
+A metal-only change connects a spare's inputs to their signals in place of the tie net and its output to
+the loads, on the final database in a flow variant of its own: incremental global route, the touched
+nets' wires removed, detailed route, fill, GDS and sign-off again. It touches M1 to M7 and their vias only
+and keeps the base layers (wells, implants, diffusion, gate and the cells' own layers), the supply on M8
+and M9, and the wires of every other net. ``make check-spares`` then lists each used spare among its
+faults, since its inputs are off the tie and its output is read.
+
 Views
 -----
 

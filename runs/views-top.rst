@@ -107,12 +107,26 @@ The check on a bad model
 The BUFx2 drives the 19.7 fF of the block's ``clk`` port from an ideal edge, so the error is about 60 to
 80 ps on ``clk`` at SS rather than the 25 ps of a lighter clock port.
 
+Clean run
+---------
+
+After these fixes, ``make views VIEWS_CORES=4``, ``make test-views`` and ``make test-top`` ran one after
+the other on a clean clone of commit 3312e51, with ``FLOW_WORK`` pointing at release 1.1's build, from
+05:16 to 05:43 UTC on 2026-12-25. All three passed. ``make views`` built every view into an empty folder
+and its checks gave 0 misses, the comparison with the figures above at each mode and corner, and the
+top's global route 0 overflow with 261 cells in the notch::
+
+    ok    func SS model against flat         worst setup -20.0 ps at scan_out[8], hold +13.7 ps at scan_out[8], 1214 rows, tolerance 30 ps
+    ok    func FF model against flat         worst setup -13.0 ps at scan_out[8], hold +8.2 ps at scan_out[8], 1214 rows, tolerance 15 ps
+    ok    shift SS model against flat        worst setup -20.0 ps at scan_out[8], hold +13.7 ps at scan_out[8], 696 rows, tolerance 30 ps
+    ok    shift FF model against flat        worst setup -13.0 ps at scan_out[8], hold +8.2 ps at scan_out[8], 696 rows, tolerance 15 ps
+
+``make test-views`` rejected its five bad copies and ``make test-top`` the models with the clock ports'
+driving cell, each on its own item.
+
 Not run
 -------
 
-The views were built once by ``make views`` from the database. That run stopped at ``check-views``, which
-then read all models in one session and failed on Warning 1111 between the modes. After the fix,
-``check-views``, ``check-top`` and ``test-top`` were run again on the same views, and ``make views`` was not
-repeated from its start. ``read_sdf`` warns (STA-0191) on the plain IOPATH lines that ``write_sdf`` puts
-beside the conditional ones of some AO and OA cells, and those arcs keep their computed delay; the
-differences above include this. The top was not routed in detail, and no SDF of the top was written.
+``read_sdf`` warns (STA-0191) on the plain IOPATH lines that ``write_sdf`` puts beside the conditional
+ones of some AO and OA cells, and those arcs keep their computed, underated delay; the differences above
+include this. The top was not routed in detail, and no SDF of the top was written.
