@@ -215,6 +215,29 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_2_eco_route_drc.rpt -dr
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
 file delete $::env(REPORTS_DIR)/5_2_2_eco_route_drc.rpt
 detailed_route {*}$route_args
+
+# A net that the router leaves with a violation loses its wires and is routed again on its own, up to twice.
+# In release 1.2's first run one port net on the notch edge (pix_tdata[54]) kept an M2 spacing violation to
+# the die boundary through all 64 iterations.
+for {set pass 1} {$pass <= 2 && [file exists $::env(REPORTS_DIR)/5_2_2_eco_route_drc.rpt]} {incr pass} {
+    set stream [open $::env(REPORTS_DIR)/5_2_2_eco_route_drc.rpt]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
+    close $stream
+    set nets {}
+    foreach name $names {
+        set name [string range $name 4 end]
+        set net [$fxe_eco::block findNet $name]
+        if {$net eq "NULL"} { set net [$fxe_eco::block findNet [regsub -all {([][])} $name {\\\1}]] }
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { lappend nets $net }
+    }
+    if {![llength $nets]} break
+    utl::info FLW 979 "Routing [llength $nets] nets again that the router left with violations: [lmap net [lrange $nets 0 4] {$net getName}]"
+    foreach net $nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    file delete $::env(REPORTS_DIR)/5_2_2_eco_route_drc.rpt
+    detailed_route {*}$route_args
+}
 fxe_eco::check_routing $fxe_eco::block $::env(REPORTS_DIR)/5_2_2_eco_route_drc.rpt
 
 # EXTRACTION AGAIN
