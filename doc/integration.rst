@@ -225,7 +225,7 @@ mode, so at-speed capture is not covered.
 Spare cells
 -----------
 
-The layout carries 80 modules of spare gates for a fix made in metal only. Each module holds 14 LVT cells:
+From release 1.2 on, the layout carries 80 modules of spare gates for a fix made in metal only. Each module holds 14 LVT cells:
 two INVx2, two NAND2x1, a NOR2x1, an AOI22x1, an OAI22x1, an XNOR2x1, an AO22x1, a BUFx4f, two SDFHx1
 scan flops and a TIEHIx1 and TIELOx1. That is 1,120 cells, about 1.1% of the block's. The modules stand
 on a 27.1 um grid over the L, 75 of them, and 5 more sit where macros left a hole, so every point of the
@@ -436,8 +436,13 @@ of the release are made from. Sign-off passed on it.
 Open items
 ----------
 
-Sign-off passed. Two targets of the plan that it does not judge are missed and stand in
+Sign-off passed on release 1.1. Two targets of the plan that it does not judge are missed and stand in
 ``signoff/pending`` with their figures.
+
+- Release 1.2, which adds the spare cells, is not signed off. Its run (runs/release-1.2.rst, commit
+  89dbea4) stopped in the ECO stage on one router violation of ``pix_tdata[54]`` at the notch edge, so
+  the views and figures of these notes are release 1.1's, whose layout has no spare cell. The spare-cell
+  section above describes the layout of release 1.2 as its routed database holds it.
 
 - ``clk`` insertion and skew at the flops are over the plan's 400 and 60 ps at SS and 250 and 45 ps at FF.
   The budgets of the SDC count from the mean arrival, which the port registers hold within 5% of the

@@ -313,7 +313,10 @@ with a driver already at its fastest flavor gets a buffer that drives its far lo
 lose their wires together with every net that has a port (the router otherwise stopped on two port nets
 whose kept wires missed their pins), and global and detailed routing run again; the detailed router keeps
 the wires of every other net. Pin names from the timer carry plain brackets, and the database keeps a
-register's brackets escaped, so a lookup tries both. The stage stops if a net is left without wires, or if the router leaves a violation
+register's brackets escaped, so a lookup tries both. A net that the router leaves with a violation loses
+its wires and is routed again, up to twice. In release 1.2 the reroute of the port nets left one M2
+spacing violation on ``pix_tdata[54]`` at the notch edge, and the first retry had not cleared it when the
+run was stopped (runs/release-1.2.rst). The stage stops if a net is left without wires, or if the router leaves a violation
 or writes no report (``eco_route_check.tcl``). It then extracts again and writes ``eco.rpt`` with the
 figures before the swaps, after them and after routing. ``make test-eco-route`` runs that audit on the
 final database, where it must pass, and on three bad inputs, where it must stop: a net whose wires were

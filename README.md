@@ -25,7 +25,15 @@ the plan that sign-off does not judge are missed after three tries each, and sta
 [signoff/pending](signoff/pending): the SRAM clock lead and the clock tree's insertion and skew. The
 hand-off views of the release are made by `make views` from its final database.
 
-The commits after 1858955 add spare cells to the layout for metal-only changes (doc/plan.rst, "Spare cells"), with their own check, `make check-spares`. They are built and signed off as release 1.2, and until its run is recorded every figure here is release 1.1's.
+Release 1.2 adds spare cells for metal-only changes (doc/plan.rst, "Spare cells"). **It is not signed
+off.** Its `make signoff` from a clean clone of 89dbea4 (runs/release-1.2.rst) built the block with the
+spares through detailed routing with 0 violations, but the ECO stage's routed repair stopped the flow
+(FLW-0974): the router left one M2 spacing violation on `pix_tdata[54]` at the notch edge. The retry of
+19dc51d has not yet been seen to clear it. Sign-off of the routed database without the ECO stage and the
+spare-cell check on it are in that record. The block therefore goes out as release 1.1, and every figure
+below is release 1.1's unless it says otherwise. The commits after 89dbea4 change the ECO stage's retry,
+the views (a timing check of the models against flat timing on a small top, runs/views-top.rst) and the
+documents.
 
 Changes after release 1.0 (doc/plan.rst):
 
@@ -107,6 +115,7 @@ package is installed from a registry.
 |---|---|---|---|
 | 1.0 | a2ffb00 | [runs/release-1.0.rst](runs/release-1.0.rst) | SIGNOFF FAIL (setup -62.7 ps at SS on 21 endpoints) |
 | 1.1 | 1858955 | [runs/release-1.1.rst](runs/release-1.1.rst) | SIGNOFF PASS |
+| 1.2 | 89dbea4 | [runs/release-1.2.rst](runs/release-1.2.rst) | not signed off: the ECO stage stopped on one router violation (FLW-0974) |
 
 A release is the commit that its run built. It stays buildable from that commit, for example
 `git checkout 1858955 && make signoff` (about 3.5 hours on 8 cores, with about 42 GB of memory at
