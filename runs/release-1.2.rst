@@ -91,11 +91,17 @@ swaps nor its hold buffers, so it is not a release candidate.
    * - slew over 320 ps
      - none
      - 4 pins at SS, the worst 320.5 ps (``_131968_/B2``)
-   * - structure, equiv, LVS, macros, grid, crossings, placement, corners
+   * - clock slew at the flops
      - passed
+     - 71.8 ps at TT on 1 of 13,283 pins, against 60 ps
+   * - every other check (structure, equiv, rtl, gatesim, LVS, DRC, routing, power, IR drop and more)
      - passed
+     - passed, 26 checks in all
 
-The verdict of that run is given below once it ends.
+The run (08:39 to 09:05) gave SIGNOFF FAIL with 26 checks passed and slack, clocks and electrical
+failed. Besides the rows above, the clocks check found one flop clock pin at TT over its 60 ps slew limit
+(71.8 ps at ``u_pix_out.storage[15][57]``/CLK), which release 1.1 did not have. Its cause was not looked
+into. The worst path of each mode and corner is in release-1.2-paths.txt (``scripts/path_excerpts.py``).
 
 The misses are the ones that the ECO stage exists to mend. In release 1.1 its routed repair put hold
 buffers in front of two scan inputs of the same kind and its swaps cleared the slew pins, and the setup
@@ -184,6 +190,15 @@ first:
 
 The spares cost the crossbar nothing it can measure here. Note that this database has no ECO reroute,
 which in release 1.1 came after global route.
+
+Hand-off views
+--------------
+
+``make views VIEWS_CORES=4`` on a clean clone of 19dc51d, with ``FLOW_WORK`` at this clone's build, from
+08:37 to 08:53, on the database without the ECO stage. The views check gave 0 misses, and the top check
+passed: worst model against flat -20.2 / +13.9 ps at SS and -13.1 / +8.3 ps at FF (func; shift the same
+within 0.2 ps), against 30 and 15 ps, and the top's global route 0 overflow with 261 cells in the notch.
+These views are of a database that is not signed off and are not handed off.
 
 Not run
 -------

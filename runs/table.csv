@@ -17,3 +17,4 @@ sram-lead-fast-feed,2026-12-24,4d9f8d1 (branch; tree step and global route on th
 clock-late-leaves,2026-12-25,3787821 (branch; tree step on the placement of 1858955),4_1_cts,-0.3,-0.3,9.9,not run,not run,not measured,not measured
 release-1.1,2026-12-25,1858955 (make signoff from a clean clone),6_final and signoff run,6.4,0.0,1.9,0,0 (routing); 0 (drc),14196,101870
 spares-grt,2026-12-25,af84b49 (working tree; placement to global route from the floorplan of release 1.1),5_1_grt,0.0,0.0,10.0,0,not run,not measured,103688
+release-1.2,2026-12-25,89dbea4 (make signoff from a clean clone; stopped in the ECO stage; signoff run without the ECO stage),6_final without ECO and signoff run,-1.8,-1.8,-14.7,0,0 (routing); passed (drc),14572,103202

@@ -29,8 +29,10 @@ Release 1.2 adds spare cells for metal-only changes (doc/plan.rst, "Spare cells"
 off.** Its `make signoff` from a clean clone of 89dbea4 (runs/release-1.2.rst) built the block with the
 spares through detailed routing with 0 violations, but the ECO stage's routed repair stopped the flow
 (FLW-0974): the router left one M2 spacing violation on `pix_tdata[54]` at the notch edge. The retry of
-19dc51d has not yet been seen to clear it. Sign-off of the routed database without the ECO stage and the
-spare-cell check on it are in that record. The block therefore goes out as release 1.1, and every figure
+19dc51d has not yet been seen to clear it. On the routed database finished without the ECO stage,
+sign-off gave SIGNOFF FAIL with 26 checks passed (setup -1.8 ps and hold -14.7 ps at SS on one endpoint
+each, 3 slew pins 0.5 ps over, one clock pin's slew at TT), and `make check-spares` passed (every row point
+within 25.4 um of a module) and rejected both bad copies. Both misses stand in signoff/pending. The block therefore goes out as release 1.1, and every figure
 below is release 1.1's unless it says otherwise. The commits after 89dbea4 change the ECO stage's retry,
 the views (a timing check of the models against flat timing on a small top, runs/views-top.rst) and the
 documents.
