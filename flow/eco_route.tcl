@@ -210,6 +210,36 @@ foreach net_name [dict keys $fxe_eco::touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     incr rerouted
 }
+# NOTCH EDGE STRIPS
+# In release 1.2's first run the router, routing the port nets again, put pix_tdata[54] on an M3 track
+# next to the notch's vertical edge, and the M2 cap of a via there stood 13 nm from the notch obstruction
+# (M2 spacing) through every iteration and two retries. The first detailed route had kept M1 to M3 away
+# from that edge. For the repair's routing only, M1 to M3 are kept off a strip inside both inner edges
+# of the notch: 0.2 um on the layers that run along the edge, so that no track there can take a via, and
+# 0.1 um on the layer that runs into it, so that a via cap on the nearest free track still clears the
+# strip. Cells start 2.16 um from the edge and the pins there are on M4 and M5, so the strips take no pin
+# and no cell. They are removed again before the database is written.
+set die [$fxe_eco::block getDieArea]
+set notch_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set notch_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set wide [expr {round(0.2 * [$fxe_eco::block getDbUnitsPerMicron])}]
+set narrow [expr {round(0.1 * [$fxe_eco::block getDbUnitsPerMicron])}]
+set strips {}
+foreach layer_name {M1 M2 M3} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {[$layer getDirection] eq "VERTICAL"} {
+        lassign [list $wide $narrow] along_x along_y
+    } else {
+        lassign [list $narrow $wide] along_x along_y
+    }
+    # the vertical edge, x = notch_x above notch_y, and the horizontal edge, y = notch_y right of notch_x
+    lappend strips [odb::dbObstruction_create $fxe_eco::block $layer \
+        [expr {$notch_x - $along_x}] $notch_y $notch_x [$die yMax]]
+    lappend strips [odb::dbObstruction_create $fxe_eco::block $layer \
+        $notch_x [expr {$notch_y - $along_y}] [$die xMax] $notch_y]
+}
+utl::info FLW 953 "Kept M1 to M3 off [llength $strips] strips along the notch edges for the repair's routing"
+
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_2_eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
@@ -238,6 +268,7 @@ for {set pass 1} {$pass <= 2 && [file exists $::env(REPORTS_DIR)/5_2_2_eco_route
     file delete $::env(REPORTS_DIR)/5_2_2_eco_route_drc.rpt
     detailed_route {*}$route_args
 }
+foreach strip $strips { odb::dbObstruction_destroy $strip }
 fxe_eco::check_routing $fxe_eco::block $::env(REPORTS_DIR)/5_2_2_eco_route_drc.rpt
 
 # EXTRACTION AGAIN
