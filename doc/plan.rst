@@ -276,7 +276,9 @@ arm sit at the end of a 190 um branch, and the output FIFO's entries sit on the 
 output gate. After the SRAM clocks, ``cts_post.tcl`` moves them towards the mean in up to four rounds.
 A late register's clock pin goes to the net above its leaf buffer, when that net's driver is within
 40 um, or else to a buffer of its own fed from the nearest net within 80 um that arrives 20 to 120 ps
-ahead of the mean, below the same clock gate or ungated for an ungated register. An early group gets a
+ahead of the mean, below the same clock gate or ungated for an ungated register. A lift stands only if
+the moved pins' slew stays within the worst that the tree left at any flop's clock pin (on a trial of
+the tree step one would have given 156.9 ps). An early group gets a
 buffer of its own. No move crosses a clock gate. A move loads the net that feeds it and can delay the
 other registers there, so a round that widens the spread is taken back and ends the balancing. We aim at
 30 ps at SS, which leaves about 14 ps for extraction and routing. With the spare cells in, the tree step
@@ -284,6 +286,13 @@ put the output FIFO's late entries at the top of the northwest arm 62 ps after t
 buffers 56 um from the net above them), and only a buffer fed below the output gate reached them. Note that the late write enables gave the
 path from ``frame_tvalid`` to them about 40 ps of useful skew, which this takes back, so that path must
 close in its logic.
+
+Flops on branch nets. The builder can hang a flop on a branch net between the leaf buffers that the net
+feeds. In release 1.2's first run it put ``u_pix_out.storage[15][57]`` on ``clknet_5_20_0_output_clk``,
+44 um from its driver, with ten leaf buffers and a dummy load: 73.0 ps of slew at the tree step and 71.8
+ps at TT after routing, against sign-off's 60 ps, while no other flop had more than 33 ps. Before the
+port registers are balanced, ``cts_post.tcl`` moves a flop whose clock pin is over 45 ps at the tree
+step to the output of the nearest buffer that its net feeds, one buffer later, as its neighbours are.
 
 ``make clock-report CLOCK_ODB=...`` reports insertion, skew, each SRAM's lead, the port registers'
 arrivals against the flop mean with the count outside 5% of the period, and the hold buffers of a
@@ -314,9 +323,14 @@ lose their wires together with every net that has a port (the router otherwise s
 whose kept wires missed their pins), and global and detailed routing run again; the detailed router keeps
 the wires of every other net. Pin names from the timer carry plain brackets, and the database keeps a
 register's brackets escaped, so a lookup tries both. A net that the router leaves with a violation loses
-its wires and is routed again, up to twice. In release 1.2 the reroute of the port nets left one M2
-spacing violation on ``pix_tdata[54]`` at the notch edge, and the first retry had not cleared it when the
-run was stopped (runs/release-1.2.rst). The stage stops if a net is left without wires, or if the router leaves a violation
+its wires and is routed again, up to twice. In release 1.2's first run the reroute of the port nets left
+one M2 spacing violation on ``pix_tdata[54]``: a via on an M3 track next to the notch's vertical edge
+whose M2 cap stood 13 nm from the notch obstruction, through every iteration and the first retry
+(runs/release-1.2.rst). For the repair's routing only, M1 to M3 are therefore kept off strips inside
+both inner edges of the notch, 0.2 um wide on the layers that run along an edge (no track there takes a
+via) and 0.1 um on the layer that runs into it (a via cap on the nearest free track still clears the
+strip). Cells start 2.16 um from the edge and the pins there are on M4 and M5, so the strips take no cell
+and no pin; they are removed before the database is written. The stage stops if a net is left without wires, or if the router leaves a violation
 or writes no report (``eco_route_check.tcl``). It then extracts again and writes ``eco.rpt`` with the
 figures before the swaps, after them and after routing. ``make test-eco-route`` runs that audit on the
 final database, where it must pass, and on three bad inputs, where it must stop: a net whose wires were

@@ -618,6 +618,76 @@ set port_reach [expr {40 * $dbu}]
 set fed 0
 estimate_parasitics -placement
 sta::worst_slack_cmd max
+
+# Worst slew at the given clock pins, over corners, in the timer's unit (ps)
+proc pins_slew {pins} {
+    set worst 0.0
+    foreach clock_pin $pins {
+        set worst [expr {max($worst, [get_property [sta::find_pin [$clock_pin getName]] slew_max])}]
+    }
+    return $worst
+}
+
+# Every flop's clock pin on the clock tree
+proc tree_clock_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+        set net [$clock_pin getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        lappend pins $clock_pin
+    }
+    return $pins
+}
+
+# FLOPS ON BRANCH NETS
+# The builder can hang a flop on a branch net, between the leaf buffers that the net feeds. In release
+# 1.2's first run it put u_pix_out.storage[15][57] on clknet_5_20_0_output_clk, 44 um from its driver,
+# with ten leaf buffers and a dummy load; its clock pin read 73.0 ps of slew here and 71.8 ps at TT after
+# routing, against sign-off's 60 ps, where every other flop had 33 ps or less. A flop over 45 ps here goes
+# to the output of the nearest buffer that its net feeds, one buffer later, as its neighbours are.
+set branch_limit 45.0
+set rehung 0
+foreach clock_pin [tree_clock_pins] {
+    set slew [pins_slew [list $clock_pin]]
+    if {$slew <= $branch_limit} continue
+    set net [$clock_pin getNet]
+    lassign [location [$clock_pin getInst]] x y
+    set nearest ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        lassign [location $inst] buffer_x buffer_y
+        set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $inst
+            set nearest_distance $distance
+        }
+    }
+    if {$nearest eq ""} {
+        utl::warn FLW 922 [format "%s has %.1f ps of slew on %s, which feeds no buffer to move it below" \
+            [$clock_pin getName] $slew [$net getName]]
+        continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect [[$nearest findITerm Y] getNet]
+    incr rehung
+    utl::info FLW 923 [format "%s had %.1f ps of slew on %s and goes below %s, %.1f um away" \
+        [$clock_pin getName] $slew [$net getName] [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
+}
+if {$rehung} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+}
+
+# A lift puts a register on a net that also feeds leaf buffers, and can be long (156.9 ps on a trial of
+# the tree step). A lift stands only if the moved pins' slew stays within the worst that the builder
+# left at any flop's clock pin; otherwise the registers take a feed buffer of their own, as where the net
+# above runs far off.
+set tree_slew [pins_slew [tree_clock_pins]]
+utl::info FLW 954 [format "Worst slew at a flop's clock pin after the tree step: %.1f ps" $tree_slew]
 set port_means [clock_means]
 set offsets [port_offsets $port_clock_pins $port_means]
 lassign [port_summary $offsets $port_limit] outside text
@@ -675,9 +745,20 @@ for {set round 0} {$round < 4 && $outside} {incr round} {
                 if {abs($above_x - $x) + abs($above_y - $y) < $port_reach} {
                     foreach clock_pin $pins {
                         move_clock_pin $clock_pin $upstream
-                        incr lifted
                     }
-                    continue
+                    estimate_parasitics -placement
+                    set slew [pins_slew $pins]
+                    if {$slew <= $tree_slew} {
+                        incr lifted [llength $pins]
+                        continue
+                    }
+                    foreach clock_pin $pins {
+                        $clock_pin disconnect
+                        $clock_pin connect $net
+                    }
+                    set ::port_journal [lrange $::port_journal 0 end-[llength $pins]]
+                    utl::info FLW 955 [format "%d late port registers on %s stay below its buffer: %.1f ps of slew on %s against %.1f ps" \
+                        [llength $pins] [$net getName] $slew [$upstream getName] $tree_slew]
                 }
             }
         }
@@ -751,6 +832,8 @@ for {set round 0} {$round < 4 && $outside} {incr round} {
     break
 }
 utl::info FLW 935 "Port registers after balancing: $outside beyond 30 ps of the flop mean, $text"
+utl::info FLW 956 [format "Worst slew at a flop's clock pin after balancing: %.1f ps (%.1f ps after the tree step)" \
+    [pins_slew [tree_clock_pins]] $tree_slew]
 global_connect
 
 # PORT BUDGETS
