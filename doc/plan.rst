@@ -330,7 +330,11 @@ whose M2 cap stood 13 nm from the notch obstruction, through every iteration and
 both inner edges of the notch, 0.2 um wide on the layers that run along an edge (no track there takes a
 via) and 0.1 um on the layer that runs into it (a via cap on the nearest free track still clears the
 strip). Cells start 2.16 um from the edge and the pins there are on M4 and M5, so the strips take no cell
-and no pin; they are removed before the database is written. The stage stops if a net is left without wires, or if the router leaves a violation
+and no pin; they are removed before the database is written. In release 1.2's second run the router
+stopped ten minutes in with DRT-1231, a pin without an access point (``u_gather.u_xbar_odd.window[24]``,
+scan enable), on a cell that the repair had not touched. The router's log is now kept while it runs; each
+pin that it names there loses the wires of every signal net on its cell (the clock net only if the pin is
+on it), and the router runs again, at most three times. The stage stops if a net is left without wires, or if the router leaves a violation
 or writes no report (``eco_route_check.tcl``). It then extracts again and writes ``eco.rpt`` with the
 figures before the swaps, after them and after routing. ``make test-eco-route`` runs that audit on the
 final database, where it must pass, and on three bad inputs, where it must stop: a net whose wires were

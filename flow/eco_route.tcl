@@ -84,6 +84,43 @@ proc fxe_eco::remove_buffer {inst} {
     set added [lrange $added 0 end-1]
 }
 
+# The detailed router can stop with DRT-1231 (a pin without an access point) on a net that the repair did
+# not touch: in release 1.2's second run it stopped so on u_gather.u_xbar_odd.window[24]$_DFF_P_/SE, ten
+# minutes in. The router's log is kept while it runs; each pin that it names loses the wires of every
+# signal net on its cell (its clock net only if that pin is on it), and the router runs again, at most
+# three times. The router gives the error's
+# number alone, so a stop without a pin named in its log is passed on.
+proc fxe_eco::route {route_args report} {
+    variable block
+    for {set attempt 0} {1} {incr attempt} {
+        file delete $report
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$route_args} message options]
+        set log [utl::teeStringEnd]
+        if {!$failed} return
+        set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $log]]
+        if {![llength $pins] || $attempt >= 3} {
+            return -options $options $message
+        }
+        set nets {}
+        foreach line $pins {
+            regexp {Pin (\S+)/([^/\s]+) does not have} $line -> inst_name pin_name
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} { set inst [$block findInst [string map [list "\\" ""] $inst_name]] }
+            if {$inst eq "NULL"} { return -options $options "$message, and the router's log names no cell $inst_name" }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                # the cell's clock net keeps its wires unless the pin without access is on it
+                if {[$net getSigType] eq "CLOCK" && [[$iterm getMTerm] getName] ne $pin_name} continue
+                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+                dict set nets [$net getName] 1
+            }
+        }
+        utl::info FLW 924 "The router found no access point on [llength $pins] pins; [dict size $nets] nets of their cells lose their wires and are routed again: [lrange [dict keys $nets] 0 4]"
+    }
+}
+
 set routed_lines {}
 
 # HOLD MISSES
@@ -243,8 +280,7 @@ utl::info FLW 953 "Kept M1 to M3 off [llength $strips] strips along the notch ed
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_2_eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
-file delete $::env(REPORTS_DIR)/5_2_2_eco_route_drc.rpt
-detailed_route {*}$route_args
+fxe_eco::route $route_args $::env(REPORTS_DIR)/5_2_2_eco_route_drc.rpt
 
 # A net that the router leaves with a violation loses its wires and is routed again on its own, up to twice.
 # In release 1.2's first run one port net on the notch edge (pix_tdata[54]) kept an M2 spacing violation to
@@ -265,8 +301,7 @@ for {set pass 1} {$pass <= 2 && [file exists $::env(REPORTS_DIR)/5_2_2_eco_route
     foreach net $nets {
         odb::dbWire_destroy [$net getWire]
     }
-    file delete $::env(REPORTS_DIR)/5_2_2_eco_route_drc.rpt
-    detailed_route {*}$route_args
+    fxe_eco::route $route_args $::env(REPORTS_DIR)/5_2_2_eco_route_drc.rpt
 }
 foreach strip $strips { odb::dbObstruction_destroy $strip }
 fxe_eco::check_routing $fxe_eco::block $::env(REPORTS_DIR)/5_2_2_eco_route_drc.rpt
