@@ -36,8 +36,20 @@ cts: place
 grt: cts
 	$(ORFS) grt
 
+# The ECO stage stops with FLW-0925 when the detailed router finds a pin without an access point, and
+# lists the pin in eco_route_clear.txt; the stage then runs again in a session of its own, with that
+# cell's nets cleared, while the list grows, at most three times (doc/plan.rst, "Repair and ECO").
+ECO_CLEAR = $(FLOW_WORK)/objects/asap7/fxe/base/eco_route_clear.txt
+
 route: cts
-	$(ORFS) route
+	last=0; \
+	for attempt in 1 2 3 4; do \
+		$(ORFS) route && exit 0; \
+		count=$$(cat $(ECO_CLEAR) 2>/dev/null | wc -l); \
+		if [ $$attempt -eq 4 ] || [ $$count -le $$last ]; then exit 1; fi; \
+		last=$$count; \
+		echo "route: the ECO stage listed $$count pins without access point; it runs again"; \
+	done
 
 gds: route
 	$(ORFS) finish

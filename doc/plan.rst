@@ -332,9 +332,12 @@ via) and 0.1 um on the layer that runs into it (a via cap on the nearest free tr
 strip). Cells start 2.16 um from the edge and the pins there are on M4 and M5, so the strips take no cell
 and no pin; they are removed before the database is written. In release 1.2's second run the router
 stopped ten minutes in with DRT-1231, a pin without an access point (``u_gather.u_xbar_odd.window[24]``,
-scan enable), on a cell that the repair had not touched. The router's log is now kept while it runs; each
-pin that it names there loses the wires of every signal net on its cell (the clock net only if the pin is
-on it), and the router runs again, at most three times. The stage stops if a net is left without wires, or if the router leaves a violation
+scan enable), on a cell that the repair had not touched, and a second ``detailed_route`` in the same
+session, after the cell's nets had lost their wires, made no progress (374 violations through 64
+iterations). So the stage keeps the router's log while it runs, lists each pin that it names in
+``eco_route_clear.txt`` in the objects folder and stops with FLW-0925; the ``route`` target runs the stage
+again in a new session while that list grows, at most three times, and each run first takes the wires
+off every signal net of the listed cells (the clock net only if the pin is on it). The stage stops if a net is left without wires, or if the router leaves a violation
 or writes no report (``eco_route_check.tcl``). It then extracts again and writes ``eco.rpt`` with the
 figures before the swaps, after them and after routing. ``make test-eco-route`` runs that audit on the
 final database, where it must pass, and on three bad inputs, where it must stop: a net whose wires were

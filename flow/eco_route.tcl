@@ -86,39 +86,60 @@ proc fxe_eco::remove_buffer {inst} {
 
 # The detailed router can stop with DRT-1231 (a pin without an access point) on a net that the repair did
 # not touch: in release 1.2's second run it stopped so on u_gather.u_xbar_odd.window[24]$_DFF_P_/SE, ten
-# minutes in. The router's log is kept while it runs; each pin that it names loses the wires of every
-# signal net on its cell (its clock net only if that pin is on it), and the router runs again, at most
-# three times. The router gives the error's
-# number alone, so a stop without a pin named in its log is passed on.
-proc fxe_eco::route {route_args report} {
+# minutes in. A second detailed_route in the same session then made no progress (374 violations through
+# 64 iterations), so the stage is run again instead: the router's log is kept while it runs, the pins
+# that it names there are added to eco_route_clear.txt in the objects folder, and the stage stops with
+# FLW-0925. The flow's route target runs the stage again while that list grows (at most three times). On
+# each run the cells in the list lose the wires of their signal nets (their clock net only if the pin is
+# on it) before routing. The router gives the error's number alone, so a stop whose log names no pin is
+# passed on as it is.
+set fxe_eco::clear_file $::env(OBJECTS_DIR)/eco_route_clear.txt
+
+proc fxe_eco::clear_cells {} {
     variable block
-    for {set attempt 0} {1} {incr attempt} {
-        file delete $report
-        utl::teeStringBegin
-        set failed [catch {detailed_route {*}$route_args} message options]
-        set log [utl::teeStringEnd]
-        if {!$failed} return
-        set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $log]]
-        if {![llength $pins] || $attempt >= 3} {
-            return -options $options $message
+    variable clear_file
+    if {![file exists $clear_file]} return
+    set stream [open $clear_file]
+    set text [string trim [read $stream]]
+    close $stream
+    if {$text eq ""} { utl::error FLW 926 "$clear_file is empty" }
+    set lines [split $text \n]
+    set nets {}
+    foreach line $lines {
+        if {![regexp {^(\S+)/([^/\s]+)$} $line -> inst_name pin_name]} {
+            utl::error FLW 926 "$clear_file: cannot read the line '$line'"
         }
-        set nets {}
-        foreach line $pins {
-            regexp {Pin (\S+)/([^/\s]+) does not have} $line -> inst_name pin_name
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL"} { set inst [$block findInst [string map [list "\\" ""] $inst_name]] }
-            if {$inst eq "NULL"} { return -options $options "$message, and the router's log names no cell $inst_name" }
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-                # the cell's clock net keeps its wires unless the pin without access is on it
-                if {[$net getSigType] eq "CLOCK" && [[$iterm getMTerm] getName] ne $pin_name} continue
-                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-                dict set nets [$net getName] 1
-            }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { utl::error FLW 926 "$clear_file names no cell $inst_name" }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getSigType] eq "CLOCK" && [[$iterm getMTerm] getName] ne $pin_name} continue
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            dict set nets [$net getName] 1
         }
-        utl::info FLW 924 "The router found no access point on [llength $pins] pins; [dict size $nets] nets of their cells lose their wires and are routed again: [lrange [dict keys $nets] 0 4]"
     }
+    utl::info FLW 924 "[llength $lines] pins had no access point in an earlier run of the stage; [dict size $nets] nets of their cells lose their wires: [lrange [dict keys $nets] 0 4]"
+}
+
+proc fxe_eco::route {route_args report} {
+    variable clear_file
+    file delete $report
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message options]
+    set log [utl::teeStringEnd]
+    if {!$failed} return
+    set pins {}
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+        lappend pins $pin
+    }
+    if {![llength $pins]} {
+        return -options $options $message
+    }
+    set stream [open $clear_file a]
+    puts $stream [join [lsort -unique $pins] \n]
+    close $stream
+    utl::error FLW 925 "The router found no access point on [llength [lsort -unique $pins]] pins ([lindex $pins 0]); they are listed in $clear_file for the next run of the stage"
 }
 
 set routed_lines {}
@@ -247,6 +268,7 @@ foreach net_name [dict keys $fxe_eco::touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     incr rerouted
 }
+fxe_eco::clear_cells
 # NOTCH EDGE STRIPS
 # In release 1.2's first run the router, routing the port nets again, put pix_tdata[54] on an M3 track
 # next to the notch's vertical edge, and the M2 cap of a via there stood 13 nm from the notch obstruction
