@@ -439,10 +439,12 @@ Open items
 Sign-off passed on release 1.1. Two targets of the plan that it does not judge are missed and stand in
 ``signoff/pending`` with their figures.
 
-- Release 1.2, which adds the spare cells, is not signed off. Its run (runs/release-1.2.rst, commit
-  89dbea4) stopped in the ECO stage on one router violation of ``pix_tdata[54]`` at the notch edge, so
-  the views and figures of these notes are release 1.1's, whose layout has no spare cell. The spare-cell
-  section above describes the layout of release 1.2 as its routed database holds it.
+- Release 1.2, which adds the spare cells, gave SIGNOFF PASS with 28 checks passed (runs/release-1.2.rst,
+  flow of commit f28243c: setup +4.9 ps at SS, hold +9.2 / +7.6 / +5.4 ps at SS / TT / FF, 0 DRC), and
+  its views and top check passed. Its database was built in the clone of an earlier run, continued from
+  that run's routed database, and a clean one-command run of the final commit has not been made. Until
+  it has, the views and figures of these notes are release 1.1's, whose layout has no spare cell. The
+  spare-cell section above describes release 1.2's layout.
 
 - ``clk`` insertion and skew at the flops are over the plan's 400 and 60 ps at SS and 250 and 45 ps at FF.
   The budgets of the SDC count from the mean arrival, which the port registers hold within 5% of the

@@ -324,8 +324,8 @@ whose kept wires missed their pins), and global and detailed routing run again; 
 the wires of every other net. Pin names from the timer carry plain brackets, and the database keeps a
 register's brackets escaped, so a lookup tries both. A net that the router leaves with a violation loses
 its wires and is routed again, up to twice. In release 1.2's first run the reroute of the port nets left
-one M2 spacing violation on ``pix_tdata[54]``: a via on an M3 track next to the notch's vertical edge
-whose M2 cap stood 13 nm from the notch obstruction, through every iteration and the first retry
+one M2 spacing violation on ``pix_tdata[54]``: an M2 shape 13 nm from the notch obstruction on the
+vertical edge, 2.3 um below the port's pin, through every iteration and the first retry
 (runs/release-1.2.rst). For the repair's routing only, M1 to M3 are therefore kept off strips inside
 both inner edges of the notch, 0.2 um wide on the layers that run along an edge (no track there takes a
 via) and 0.1 um on the layer that runs into it (a via cap on the nearest free track still clears the

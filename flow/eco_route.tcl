@@ -270,14 +270,14 @@ foreach net_name [dict keys $fxe_eco::touched] {
 }
 fxe_eco::clear_cells
 # NOTCH EDGE STRIPS
-# In release 1.2's first run the router, routing the port nets again, put pix_tdata[54] on an M3 track
-# next to the notch's vertical edge, and the M2 cap of a via there stood 13 nm from the notch obstruction
-# (M2 spacing) through every iteration and two retries. The first detailed route had kept M1 to M3 away
-# from that edge. For the repair's routing only, M1 to M3 are kept off a strip inside both inner edges
-# of the notch: 0.2 um on the layers that run along the edge, so that no track there can take a via, and
-# 0.1 um on the layer that runs into it, so that a via cap on the nearest free track still clears the
-# strip. Cells start 2.16 um from the edge and the pins there are on M4 and M5, so the strips take no pin
-# and no cell. They are removed again before the database is written.
+# In release 1.2's first run the router, routing the port nets again, left an M2 shape of pix_tdata[54]
+# 13 nm from the notch obstruction on the vertical edge (M2 spacing) through every iteration and a retry.
+# The first detailed route had kept M1 to M3 away from that edge. For the repair's routing only, M1 to M3
+# are kept off a strip inside both inner edges of the notch: 0.2 um on the layers that run along the
+# edge, so that no track there can take a via, and 0.1 um on the layer that runs into it, so that a via
+# cap on the nearest free track still clears the strip. Cells start 2.16 um from the edge and the pins
+# there are on M4 and M5, so the strips take no pin and no cell. They are removed again before the
+# database is written.
 set die [$fxe_eco::block getDieArea]
 set notch_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set notch_y [expr {([$die yMin] + [$die yMax]) / 2}]

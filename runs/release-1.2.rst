@@ -1,19 +1,185 @@
 release-1.2
 ===========
 
-``make signoff NUM_CORES=8 SIGNOFF_CORES=10`` as one command, on a clean clone of commit 89dbea4 with an
-empty build folder, from 05:02 UTC on 2026-12-25. It is release 1.1's block with the spare cells of
-doc/plan.rst ("Spare cells") and the port-register balancing that they needed (runs/spares-grt.rst). A
-first start on af84b49 was stopped in placement, 20 minutes in, to take 89dbea4, whose bad copies leave
-the spares alone.
+Release 1.2 is release 1.1's block with the spare cells of doc/plan.rst ("Spare cells") and the
+port-register balancing that they needed (runs/spares-grt.rst). Three ``make signoff NUM_CORES=8
+SIGNOFF_CORES=10`` runs were started for it on 2026-12-25; each stopped in the ECO stage on a router
+fault, and each fault has a fix in the flow (table below). The third attempt continued the second run's
+clone at f28243c from its routed database; its outcome is under "Third attempt". A clean run of the
+final commit as one command, with ``--record``, has not been made.
 
-The run did not finish. The ECO stage's routed repair stopped the flow at 07:25 with FLW-0974, because
-the detailed router left one violation, so no sign-off verdict exists for a release-1.2 database that
-went through the whole flow. **Release 1.2 is not signed off.** The block goes out as release 1.1
-(1858955), and the best database with the spares is the routed one described below.
+**The third attempt gave SIGNOFF PASS with 28 checks passed** (``signoff run signoff/fxe.toml -j 10
+--record``, 14:18 to 14:44): setup and hold met in both modes at SS, TT and FF, no slew, capacitance or
+fanout miss, 0 DRC and 0 router violations, with the 1,120 spare cells in. Its database is release 1.2's
+best: it was built by the committed flow of f28243c, but not by one clean command, so the README lists
+release 1.2 as passed on that condition until a clean run of the final commit repeats it.
+
+Runs toward this release
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what ran
+     - outcome
+   * - first run, 89dbea4
+     - ``make signoff NUM_CORES=8 SIGNOFF_CORES=10`` on a clean clone with an empty build folder, from
+       05:02
+     - detailed route 60.6 min with 0 violations; the ECO stage stopped at 07:25 with FLW-0974 on one M2
+       spacing violation of ``pix_tdata[54]`` against the notch obstruction (137.687, 153.666) -
+       (137.700, 153.684), through all 64 iterations; the retry of 19dc51d, run in the same clone from
+       07:37, stood at 2 violations when it was stopped
+   * - first run's database finished without the ECO stage
+     - ``PRE_FILLCELL_TCL=`` on the fill, report and GDS steps, then ``signoff run`` without ``--record``
+       (08:39 to 09:05)
+     - SIGNOFF FAIL, 26 checks passed: setup -1.8 ps at SS, hold -14.7 / -7.4 / -4.1 ps at SS / TT / FF
+       on ``u_gather.select_left[0][59]``/SI, 3 pins at 320.5 ps of slew at SS, and 71.8 ps of clock
+       slew at TT on ``u_pix_out.storage[15][57]``/CLK against 60 ps
+   * - ECO stage of eba7bc4 on the first run's routed database
+     - ``make route NUM_CORES=8`` in the first run's clone with eco_route.tcl of eba7bc4, which keeps M1
+       to M3 off strips inside the notch edges (09:27 to 10:07)
+     - 0 router violations after 693 nets were routed again; 39.3 min, 42.3 GB peak; setup +0.5 ps at
+       SS, hold +7.1 ps at SS and +5.0 ps at FF in the stage's own timing, no slew pin
+   * - tree-step trial, 660be17's cts_post.tcl on the first run's placed database
+     - ``make cts NUM_CORES=8`` (09:38 to 09:53)
+     - the builder had hung ``u_pix_out.storage[15][57]`` on the branch net ``clknet_5_20_0_output_clk``
+       (73.0 ps of slew); moved below ``clkbuf_leaf_118_output_clk`` (3.3 um away), the worst flop clock
+       slew at the tree step fell to 31.9 ps; setup +0.06 ps, hold +9.8 ps, 3,276 hold buffers, port
+       registers -27.4 to +33.2 ps at SS
+   * - second run, 660be17
+     - ``make signoff NUM_CORES=8 SIGNOFF_CORES=10`` on a clean clone with an empty build folder, from
+       10:02
+     - tree step as in the trial; global route 0 overflow, hold +10.0 ps after 170 hold buffers, worst
+       slew 255.6 ps at SS; detailed route 76.8 min with 0 violations; the ECO stage stopped at 12:35 with
+       DRT-1231, a pin without an access point (``u_gather.u_xbar_odd.window[24]``/SE), ten minutes into
+       its detailed route, on a cell that the repair had not touched
+   * - the same clone at 7f2ffa8, from 12:38
+     - ``make signoff`` again; the ECO stage's router stopped on the same pin, and 7f2ffa8 then took the
+       wires off the cell's four nets and ran ``detailed_route`` again in the same session
+     - no progress: 374 violations through 64 iterations; stopped at 13:33
+   * - third attempt: the same clone at f28243c, from 13:34
+     - ``make signoff NUM_CORES=8 SIGNOFF_CORES=10``, which ran the ECO stage again from the second run's
+       routed database. The stage of f28243c lists the pins of a DRT-1231 stop in
+       ``eco_route_clear.txt`` and the route target runs it again in a new session; here that list was
+       written by hand, before the command, with the one pin from the second run's log
+       (``u_gather.u_xbar_odd.window\[24\]$_DFF_P_/SE``), which saved the twenty minutes up to the stop
+     - ECO stage 37.9 min, 42.3 GB peak, 0 router violations; GDS; SIGNOFF PASS (below); the project's
+       own checks of ``make signoff`` were still running at 14:50 (see "Not run")
+
+Third attempt
+-------------
+
+The ECO stage (``eco.rpt``):
+
+::
+
+   before setup SS   WNS     -9.1 ps  TNS      -9.1 ps  1 endpoints
+   before hold SS    WNS    -16.3 ps  1 endpoints, 2 under the margin
+   before max_slew        SS  22 pins over, worst 339.89 ps
+   after  setup SS   WNS      5.0 ps  TNS       0.0 ps  0 endpoints
+   routed repair  5 cells added, 695 nets routed again, 0 router violations; before routing 0 hold endpoints and 0 slew nets left
+     hold  u_gather.select_left[0][59]$_DFF_P_/SI: 4 buffers, hold 10.6 ps at the worse corner before routing
+     slew  net17727: 19 pins over; eco_slew_424054 drives 27 of its loads (setup through them 447.2 ps before)
+   routed setup SS   WNS      4.9 ps  TNS       0.0 ps  0 endpoints
+   routed hold SS    WNS      7.1 ps  0 endpoints, 1 under the margin
+   routed hold FF    WNS      5.4 ps  0 endpoints, 145 under the margin
+   routed max_slew        SS  0 pins over, worst - ps
+   swaps          12 kept (11 for setup, 1 for slew, 0 undone for hold at a margin of 10 ps)
+   SLVT share     6.2% before, 6.2% after, limit 28%
+
+Sign-off (``build/signoff/full/report.json`` of the clone; runs/signoff.csv is its record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.1 (1858955)
+     - release 1.2, third attempt (f28243c)
+   * - verdict
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 28 passed
+   * - setup, func SS / TT / FF
+     - +6.4 / +129.7 / +171.7 ps
+     - +4.9 ps (``u_gather.g_lane[0].u_lane.top_sum[27]``) / +127.7 / +180.6 ps
+   * - setup, shift SS
+     - +328.7 ps
+     - +319.3 ps
+   * - hold, SS / TT / FF (both modes)
+     - +10.5 / +5.2 / +1.9 ps
+     - +9.2 / +7.6 / +5.4 ps
+   * - slew, worst pin at SS
+     - under 320 ps
+     - 311.5 ps, no pin over
+   * - clock slew at the flops, TT
+     - 23.7 ps
+     - 27.1 ps (limit 60)
+   * - port registers from the mean, SS / FF
+     - 34.0 / 38.6 ps
+     - 34.6 / 37.6 ps (limit 44.4)
+   * - placed cells, cell area
+     - 101,870, 14,196 um2
+     - 103,208, 14,365 um2
+   * - wire length, vias
+     - 828,855 um
+     - 828,557 um, 1,140,843
+   * - workload power, static IR drop (estimates)
+     - 100.1 mW, 2.11%
+     - 100.2 mW, 2.11%
+   * - DRC, router violations
+     - 0, 0
+     - 0, 0
+
+The worst path of each mode and corner is in release-1.2-paths.txt (``scripts/path_excerpts.py``), the
+routed layout in release-1.2-route.png and the spare modules over it in release-1.2-spares.png (``make
+route-picture`` and ``make spares-picture`` on this database).
+
+``make check-layout`` on the final database: SLVT share 6.2% (6,352 of 103,208 cells), utilization 48.4%
+over the L (46.3% at the start), global route 0 overflow. Signal wire against free track length over the
+crossbar region, and global-route use there, release 1.1 first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - share of free tracks
+     - 22.5 / 22.6%
+     - 30.4 / 30.3%
+     - 21.5 / 21.7%
+     - 13.5 / 13.3%
+     - 8.0 / 7.9%
+     - 4.0 / 4.2%
+   * - global route use
+     - 70.8 / 70.9%
+     - 63.5 / 63.5%
+     - 49.2 / 49.3%
+     - 42.0 / 41.9%
+     - 45.9 / 45.8%
+     - 39.0 / 39.1%
+
+The spares cost sign-off nothing here: every figure is within a few picoseconds or a tenth of a point of
+release 1.1's.
+
+Hand-off views: ``make views VIEWS_CORES=4 FLOW_WORK=<this clone's build/flow>`` on a clean clone of
+f28243c, 14:19 to 14:38. The views check gave 0 misses, and the top check 0 misses: worst model against
+flat -20.0 / +13.7 ps at SS and -13.0 / +8.8 ps at FF in func (shift -20.0 / +13.7 and -13.0 / +8.2 ps),
+against 30 and 15 ps; the top's global route 0 overflow with 261 cells in the notch.
+
+
+First run
+---------
+
+The sections from here to "Third attempt" describe the first run (89dbea4, from 05:02), whose flow is
+the tree step of release 1.1 with the spares.
 
 Flow
-----
+~~~~
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +210,7 @@ Flow
 Every figure up to global route equals trial 2 of runs/spares-grt.rst, so the flow repeats exactly.
 
 The router violation
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 The routed repair placed 4 new cells and routed every net with a port again. The router then kept one
 M2 spacing violation through all 64 iterations, at the notch's west edge::
@@ -56,14 +222,15 @@ M2 spacing violation through all 64 iterations, at the notch's west edge::
 
 The first detailed route had placed ``pix_tdata[54]`` without a violation. Commit 19dc51d makes the ECO
 stage take the wires off a net that the router leaves with a violation and route it again, up to twice.
-We ran the ECO stage once more in the same clone with that file (from 07:37). The violation came back
+The ECO stage ran once more in the same clone with that file (from 07:37). The violation came back
 identically before the first retry, and the retry's own routing stood at 2 violations after about ten
-iterations at 08:33, when it was stopped, because the sign-off run that had to follow could not end before
-the landing. So the retry has not been seen to clear the violation, and the cause (the pin access of a
-port on the notch edge after a full reroute of the port nets) is open.
+iterations at 08:33, when it was stopped to leave time for the sign-off run that followed. The retry did
+not clear the violation. The offending M2 shape lay 13 nm from the notch obstruction, 2.3 um below the
+port's pin, where the first route had kept M1 to M3 off the edge; eba7bc4 keeps M1 to M3 off strips inside the notch edges for
+the repair's routing, and with it the ECO stage on this database routed with 0 violations (first table).
 
 Routed database without the ECO stage
--------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 To give sign-off figures for the spares, the same clone finished the routed database without the ECO
 stage (``PRE_FILLCELL_TCL=`` on the flow's fill, report and GDS steps, 08:33 to 08:38) and ran
@@ -100,8 +267,9 @@ swaps nor its hold buffers, so it is not a release candidate.
 
 The run (08:39 to 09:05) gave SIGNOFF FAIL with 26 checks passed and slack, clocks and electrical
 failed. Besides the rows above, the clocks check found one flop clock pin at TT over its 60 ps slew limit
-(71.8 ps at ``u_pix_out.storage[15][57]``/CLK), which release 1.1 did not have. Its cause was not looked
-into. The worst path of each mode and corner is in release-1.2-paths.txt (``scripts/path_excerpts.py``).
+(71.8 ps at ``u_pix_out.storage[15][57]``/CLK), which release 1.1 did not have. The tree builder had hung
+that flop on the branch net ``clknet_5_20_0_output_clk``, 44 um from its driver, among ten leaf buffers
+and a dummy load; 660be17 moves such a flop below the nearest leaf buffer (first table).
 
 The misses are the ones that the ECO stage exists to mend. In release 1.1 its routed repair put hold
 buffers in front of two scan inputs of the same kind and its swaps cleared the slew pins, and the setup
@@ -109,7 +277,7 @@ miss is within what its Vt swaps took back there. Without a run that passes the 
 shown.
 
 Spare cells
------------
+~~~~~~~~~~~
 
 ``make check-spares`` and ``make test-check-spares`` on that final database (the spares are the same
 with or without the ECO stage, which locks every other cell):
@@ -127,11 +295,11 @@ with or without the ECO stage, which locks every other cell):
    check_spares rejected spares_drive_logic on outputs, as it must
    check_spares rejected spares_area_without_module on distance, as it must
 
-The spare modules over the final layout are in release-1.2-spares.png, and the routed layout in
-release-1.2-route.png.
+The pictures and paths excerpt in runs/ are now the third attempt's; the spares stand where they stood
+here.
 
 Clock tree
-----------
+~~~~~~~~~~
 
 ``make clock-report`` and ``make check-layout`` on the same database:
 
@@ -192,7 +360,7 @@ The spares cost the crossbar nothing it can measure here. Note that this databas
 which in release 1.1 came after global route.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make views VIEWS_CORES=4`` on a clean clone of 19dc51d, with ``FLOW_WORK`` at this clone's build, from
 08:37 to 08:53, on the database without the ECO stage. The views check gave 0 misses, and the top check
@@ -203,11 +371,16 @@ These views are of a database that is not signed off and are not handed off.
 Not run
 -------
 
-- A clean ``make signoff`` that passes the ECO stage, and so a signed-off release 1.2.
-- ``signoff run --record`` and ``--release``: the sign-off run above is on a database without the ECO
-  stage and writes no record.
-- The other own checks of ``make signoff`` on this database (ECO bad copies, routing audit, scan shift,
-  proofs, column-entry sweep, four-state reset). The proofs, sweep and reset simulation read the RTL,
-  which is release 1.1's, and CI ran them on 89dbea4.
+- A clean ``make signoff`` of the final commit as one command from an empty build folder. The third
+  attempt's database comes from three commands in two clones (the second run's clone, continued at
+  7f2ffa8 and f28243c) and a hand-written list of one pin for the ECO stage's new-session retry, so the
+  retry itself (FLW-0925 and the route target's loop) has not run end to end.
+- ``signoff run --release`` on the third attempt's build.
+- The project's own checks that ``make signoff`` runs after the sign-off were still running on the third
+  attempt's database when this record was written (14:50): ``check-layout`` had passed (above) and its
+  bad copies were being rejected one by one; ``check-spares`` and its bad copies, the clock report, the
+  ECO bad copies, the routing audit, the floorplan check, scan shift, proofs, sweep and reset
+  simulation had not reported. The spare-cell figures above are the first run's, whose spares are placed
+  by the same flow up to global placement.
 
 .. image:: release-1.2-route.png

@@ -1,15 +1,15 @@
 name,figure,value
 fxe,bench_cycles_per_line,36.21
-fxe,cell_area_um2,14195.6
+fxe,cell_area_um2,14365.1
 fxe,core_area_um2,73484.4
 fxe,die_area_um2,75845.2
 fxe,excepted_endpoints,1330
 fxe,exceptions,16
-fxe,hold_slack_ns,0.001937
+fxe,hold_slack_ns,0.005363
 fxe,max_delays_ns,0.889
 fxe,period_ns,0.889
-fxe,power_mw,100.143
-fxe,setup_slack_ns,0.006375
+fxe,power_mw,100.204
+fxe,setup_slack_ns,0.004949
 fxe,synth_cells,96618
 fxe,timed_endpoints,56046
-fxe,wire_length_um,828855
+fxe,wire_length_um,828557

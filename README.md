@@ -25,17 +25,17 @@ the plan that sign-off does not judge are missed after three tries each, and sta
 [signoff/pending](signoff/pending): the SRAM clock lead and the clock tree's insertion and skew. The
 hand-off views of the release are made by `make views` from its final database.
 
-Release 1.2 adds spare cells for metal-only changes (doc/plan.rst, "Spare cells"). **It is not signed
-off.** Its `make signoff` from a clean clone of 89dbea4 (runs/release-1.2.rst) built the block with the
-spares through detailed routing with 0 violations, but the ECO stage's routed repair stopped the flow
-(FLW-0974): the router left one M2 spacing violation on `pix_tdata[54]` at the notch edge. The retry of
-19dc51d has not yet been seen to clear it. On the routed database finished without the ECO stage,
-sign-off gave SIGNOFF FAIL with 26 checks passed (setup -1.8 ps and hold -14.7 ps at SS on one endpoint
-each, 3 slew pins 0.5 ps over, one clock pin's slew at TT), and `make check-spares` passed (every row point
-within 25.4 um of a module) and rejected both bad copies. Both misses stand in signoff/pending. The block therefore goes out as release 1.1, and every figure
-below is release 1.1's unless it says otherwise. The commits after 89dbea4 change the ECO stage's retry,
-the views (a timing check of the models against flat timing on a small top, runs/views-top.rst) and the
-documents.
+Release 1.2 adds spare cells for metal-only changes (doc/plan.rst, "Spare cells"): 1,120 LVT cells in
+80 modules, every row point within 30 um of one. Its database **gave SIGNOFF PASS with 28 checks passed**
+(`signoff run --record`, runs/release-1.2.rst): setup +4.9 ps at SS, hold +9.2 / +7.6 / +5.4 ps at SS /
+TT / FF, no slew pin over, 0 DRC and 0 router violations, and its views and the top check passed. That
+database was built by the committed flow of f28243c in the clone of an earlier run, continued from its
+routed database after two ECO-stage faults were fixed (a router violation at the notch edge, and a
+DRT-1231 stop), with the ECO stage's one-pin retry list written by hand. A clean `make signoff` of the
+final commit as one command has not been run, and the project's own checks after the sign-off had not
+all reported when the record was written. So the block still goes out as release 1.1 until that clean
+run passes, and every figure below is release 1.1's unless it says otherwise. signoff/pending lists
+this (release_1_2_clean_run).
 
 Changes after release 1.0 (doc/plan.rst):
 
@@ -117,7 +117,7 @@ package is installed from a registry.
 |---|---|---|---|
 | 1.0 | a2ffb00 | [runs/release-1.0.rst](runs/release-1.0.rst) | SIGNOFF FAIL (setup -62.7 ps at SS on 21 endpoints) |
 | 1.1 | 1858955 | [runs/release-1.1.rst](runs/release-1.1.rst) | SIGNOFF PASS |
-| 1.2 | 89dbea4 | [runs/release-1.2.rst](runs/release-1.2.rst) | not signed off: the ECO stage stopped on one router violation (FLW-0974) |
+| 1.2 | f28243c | [runs/release-1.2.rst](runs/release-1.2.rst) | SIGNOFF PASS on a database built by f28243c's flow from an earlier run's routed database; a clean one-command run is still to come |
 
 A release is the commit that its run built. It stays buildable from that commit, for example
 `git checkout 1858955 && make signoff` (about 3.5 hours on 8 cores, with about 42 GB of memory at
