@@ -166,6 +166,12 @@ crossbar region, and global-route use there, release 1.1 first:
 The spares cost sign-off nothing here: every figure is within a few picoseconds or a tenth of a point of
 release 1.1's.
 
+``make clock-report`` on the final database: ``clk`` insertion 432.9 ps mean at SS with 73.7 ps of skew
+at the flops, and 259.5 ps at FF; port registers within +36.9 ps at SS and +42.1 ps at FF of the flop
+mean (limit 44.4 ps); SRAM leads 28.8 to 93.4 ps at SS (8 of 10 outside 30 to 60 ps) and -2.3 to 45.4 ps
+at FF (4 of 10 outside), with no hold buffer on any of the 1,392 SRAM inputs and hold met in sign-off.
+Both stay the misses listed in signoff/pending (clock_tree_targets, sram_clock_lead).
+
 Hand-off views: ``make views VIEWS_CORES=4 FLOW_WORK=<this clone's build/flow>`` on a clean clone of
 f28243c, 14:19 to 14:38. The views check gave 0 misses, and the top check 0 misses: worst model against
 flat -20.0 / +13.7 ps at SS and -13.0 / +8.8 ps at FF in func (shift -20.0 / +13.7 and -13.0 / +8.2 ps),
@@ -376,11 +382,13 @@ Not run
   7f2ffa8 and f28243c) and a hand-written list of one pin for the ECO stage's new-session retry, so the
   retry itself (FLW-0925 and the route target's loop) has not run end to end.
 - ``signoff run --release`` on the third attempt's build.
-- The project's own checks that ``make signoff`` runs after the sign-off were still running on the third
-  attempt's database when this record was written (14:50): ``check-layout`` had passed (above) and its
-  bad copies were being rejected one by one; ``check-spares`` and its bad copies, the clock report, the
-  ECO bad copies, the routing audit, the floorplan check, scan shift, proofs, sweep and reset
-  simulation had not reported. The spare-cell figures above are the first run's, whose spares are placed
-  by the same flow up to global placement.
+- The project's own checks that ``make signoff`` runs after the sign-off had not all finished when this
+  record was written (14:57). Finished: ``check-layout`` (5 items, 0 missed) and its five bad copies
+  rejected; ``check-spares`` (7 items, 0 missed: 1,120 cells in 80 modules, 25.4 um at most from a row
+  point, every input on its tie, every output open, LVT) and both bad copies rejected on their own
+  items; the clock report and both of its bad copies; the ECO stage's two bad copies and the routing
+  audit's three bad inputs, all rejected. Not finished: the floorplan check, scan shift, proofs, sweep
+  and reset simulation on this database (the last three read the RTL, which is release 1.1's, and CI ran
+  them on f28243c).
 
 .. image:: release-1.2-route.png
