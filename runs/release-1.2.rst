@@ -383,12 +383,12 @@ Not run
   retry itself (FLW-0925 and the route target's loop) has not run end to end.
 - ``signoff run --release`` on the third attempt's build.
 - The project's own checks that ``make signoff`` runs after the sign-off had not all finished when this
-  record was written (14:57). Finished: ``check-layout`` (5 items, 0 missed) and its five bad copies
+  record was written. Finished by 14:57: ``check-layout`` (5 items, 0 missed) and its five bad copies
   rejected; ``check-spares`` (7 items, 0 missed: 1,120 cells in 80 modules, 25.4 um at most from a row
   point, every input on its tie, every output open, LVT) and both bad copies rejected on their own
   items; the clock report and both of its bad copies; the ECO stage's two bad copies and the routing
-  audit's three bad inputs, all rejected. Not finished: the floorplan check, scan shift, proofs, sweep
-  and reset simulation on this database (the last three read the RTL, which is release 1.1's, and CI ran
-  them on f28243c).
+  audit's three bad inputs, all rejected; by 15:01 also the floorplan check (11 items, 0 missed) and scan
+  shift (every chain shifted, both broken netlists rejected). Not finished: proofs, sweep and reset
+  simulation, which read the RTL (release 1.1's; CI ran them on f28243c).
 
 .. image:: release-1.2-route.png
