@@ -370,12 +370,13 @@ which times them. ``check-top`` counts these rows apart and accepts them in ``sh
 .. list-table::
    :header-rows: 1
 
-   * - figure (block database of release 1.1, commit 1858955)
+   * - figure (block database of release 1.2, commit 10a4f4d)
      - value
    * - worst model against flat, ``func`` and ``shift``, SS
      - setup -20.0 ps, hold +13.7 ps (``scan_out[8]``), tolerance 30 ps
-   * - worst model against flat, ``func`` and ``shift``, FF
-     - setup -13.0 ps, hold +8.2 ps (``scan_out[8]``), tolerance 15 ps
+   * - worst model against flat, FF
+     - setup -13.0 ps (``scan_out[8]``), hold +8.8 ps in ``func`` (``pix_tdata[245]``) and +8.2 ps in
+       ``shift`` (``scan_out[8]``), tolerance 15 ps
    * - rows compared, ``func`` and ``shift``
      - 1,214 and 696 at each corner
    * - top cells, in the notch
@@ -406,48 +407,57 @@ and the SRAMs' share of the workload power rest on these views, so those figures
 Figures
 -------
 
-These figures come from release 1.1 (runs/release-1.1.rst, commit 1858955), whose final database the views
-of the release are made from. Sign-off passed on it.
+These figures come from release 1.2 (runs/release-1.2.rst, commit 10a4f4d), whose final database the views
+of the release are made from, and release 1.1 (runs/release-1.1.rst, commit 1858955) beside them. Sign-off
+passed on both.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - release 1.2 (10a4f4d)
+     - release 1.1 (1858955)
    * - setup, worst of both modes
+     - +4.9 ps at SS, +127.7 ps at TT, +180.6 ps at FF
      - +6.4 ps at SS, +129.7 ps at TT, +171.7 ps at FF
    * - hold, worst of both modes
+     - +9.2 ps at SS, +7.6 ps at TT, +5.4 ps at FF
      - +10.5 ps at SS, +5.2 ps at TT, +1.9 ps at FF
    * - workload power (estimate)
+     - 100.2 mW, 55.8 mW of it in the macros
      - 100.1 mW, 55.8 mW of it in the macros
    * - static IR drop (estimate)
      - 2.11%
+     - 2.11%
    * - ``clk`` mean insertion at SS and FF, skew at the flops
+     - 432.9 ps and 259.5 ps, 73.7 ps and 75.6 ps
      - 437.2 ps and 258.5 ps, 71.9 ps and 75.0 ps
-   * - port registers from the flop mean at SS and FF
+   * - port registers from the flop mean at SS and FF (clock report)
+     - +36.9 ps and +42.1 ps, within 44.4 ps
      - +34.0 ps and +38.6 ps, within 44.4 ps
    * - crossbar track use, M2 to M7
+     - 22.6%, 30.3%, 21.7%, 13.3%, 7.9%, 4.2%
      - 22.5%, 30.4%, 21.5%, 13.5%, 8.0%, 4.0%
    * - placed cells, SLVT share
+     - 103,208 with 1,120 spares, 6.2%
      - 101,870, 6.3%
-   * - utilization over the L
+   * - utilization over the L, routed
+     - 48.4%
      - 48.1%
+   * - spare cells, largest distance from a row point to a module
+     - 1,120 in 80 modules, 25.4 um
+     - none
 
 Open items
 ----------
 
-Sign-off passed on release 1.1. Two targets of the plan that it does not judge are missed and stand in
+Sign-off passed on release 1.2. Two targets of the plan that it does not judge are missed and stand in
 ``signoff/pending`` with their figures.
 
-- Release 1.2, which adds the spare cells, gave SIGNOFF PASS with 28 checks passed (runs/release-1.2.rst,
-  flow of commit f28243c: setup +4.9 ps at SS, hold +9.2 / +7.6 / +5.4 ps at SS / TT / FF, 0 DRC), and
-  its views and top check passed. Its database was built in the clone of an earlier run, continued from
-  that run's routed database, and a clean one-command run of the final commit has not been made. Until
-  it has, the views and figures of these notes are release 1.1's, whose layout has no spare cell. The
-  spare-cell section above describes release 1.2's layout.
-
-- ``clk`` insertion and skew at the flops are over the plan's 400 and 60 ps at SS and 250 and 45 ps at FF.
+- ``clk`` insertion and skew at the flops are over the plan's 400 and 60 ps at SS and 250 and 45 ps at FF
+  (release 1.2: 432.9 and 73.7 ps at SS, 259.5 and 75.6 ps at FF).
   The budgets of the SDC count from the mean arrival, which the port registers hold within 5% of the
   period.
-- SRAM clock leads are 32.6 to 100.9 ps at SS and 12.7 to 49.1 ps at FF, not 30 to 60 ps. Hold passes at
-  every SRAM input, the closest at FF by 1.9 ps at ``u_grid_ram1``'s read address.
+- SRAM clock leads are 28.8 to 93.4 ps at SS and -2.3 to 45.4 ps at FF in release 1.2 (32.6 to 100.9 and
+  12.7 to 49.1 ps in release 1.1), not 30 to 60 ps. Hold passes at every SRAM input in sign-off (worst
+  hold of the block +5.4 ps at FF), and none of the 1,392 SRAM inputs has a hold buffer.

@@ -337,7 +337,9 @@ session, after the cell's nets had lost their wires, made no progress (374 viola
 iterations). So the stage keeps the router's log while it runs, lists each pin that it names in
 ``eco_route_clear.txt`` in the objects folder and stops with FLW-0925; the ``route`` target runs the stage
 again in a new session while that list grows, at most three times, and each run first takes the wires
-off every signal net of the listed cells (the clock net only if the pin is on it). The stage stops if a net is left without wires, or if the router leaves a violation
+off every signal net of the listed cells (the clock net only if the pin is on it). In release 1.2's
+release run this retry ran end to end: one stop on the same pin, then 0 violations in the second run
+(runs/release-1.2.rst). The stage stops if a net is left without wires, or if the router leaves a violation
 or writes no report (``eco_route_check.tcl``). It then extracts again and writes ``eco.rpt`` with the
 figures before the swaps, after them and after routing. ``make test-eco-route`` runs that audit on the
 final database, where it must pass, and on three bad inputs, where it must stop: a net whose wires were

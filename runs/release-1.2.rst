@@ -2,17 +2,99 @@ release-1.2
 ===========
 
 Release 1.2 is release 1.1's block with the spare cells of doc/plan.rst ("Spare cells") and the
-port-register balancing that they needed (runs/spares-grt.rst). Three ``make signoff NUM_CORES=8
-SIGNOFF_CORES=10`` runs were started for it on 2026-12-25; each stopped in the ECO stage on a router
-fault, and each fault has a fix in the flow (table below). The third attempt continued the second run's
-clone at f28243c from its routed database; its outcome is under "Third attempt". A clean run of the
-final commit as one command, with ``--record``, has not been made.
+port-register balancing that they needed (runs/spares-grt.rst). **Release 1.2 is commit 10a4f4d**: one
+``make signoff NUM_CORES=8 SIGNOFF_CORES=10`` on a clean clone of it, with an empty build folder, built
+the block to GDS and gave **SIGNOFF PASS with 28 checks passed** (``signoff run signoff/fxe.toml -j 10
+--record``) on 2026-12-25; the command ran from 15:20 to 18:49, sign-off from 18:09 to 18:36. Setup and hold are met in both modes at SS, TT and FF, with no
+slew, capacitance or fanout miss, 0 DRC and 0 router violations, and the 1,120 spare cells in. The
+project's own checks that the command runs after sign-off all passed but one, the clock report, which
+misses the SRAM clock lead as release 1.1 did (signoff/pending, sram_clock_lead); so the command ended
+with status 1.
 
-**The third attempt gave SIGNOFF PASS with 28 checks passed** (``signoff run signoff/fxe.toml -j 10
---record``, 14:18 to 14:44): setup and hold met in both modes at SS, TT and FF, no slew, capacitance or
-fanout miss, 0 DRC and 0 router violations, with the 1,120 spare cells in. Its database is release 1.2's
-best: it was built by the committed flow of f28243c, but not by one clean command, so the README lists
-release 1.2 as passed on that condition until a clean run of the final commit repeats it.
+Three earlier runs toward the release each stopped in the ECO stage on a router fault, and each fault got
+a fix in the flow (table below). The last of them, the third attempt, continued an earlier clone at
+f28243c from its routed database. The release run built a final database that is byte for byte the
+third attempt's, so every figure of the ECO stage, sign-off, the layout and spare-cell checks and the
+clock report below is the release run's as well.
+
+Release run
+-----------
+
+A clean clone of 10a4f4d in ``/var/cache/fxe/rel17``, with ``build/`` empty, ran ``make signoff
+NUM_CORES=8 SIGNOFF_CORES=10`` as one command from 15:20 (log of the command, and the flow's own logs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis
+     - 2.9 min
+     - 96,618 cells, the netlist of release 1.1
+   * - floorplan, placement
+     - 1.1 min, 9.6 min
+     - 1,120 spare cells in 80 modules, chains of 1,643 to 1,644 and 138 flops
+   * - clock tree and its repair
+     - 7.3 min
+     - worst flop clock slew 31.9 ps; port registers -27.4 to +33.2 ps at SS and -25.8 to +37.9 ps at
+       FF after balancing
+   * - global route and its repair
+     - 15.6 min
+     - 0 overflow
+   * - detailed route
+     - 67.7 min, 39.1 GB peak
+     - 0 violations
+   * - ECO stage, first run
+     - 17:05 to about 17:23
+     - stopped with DRT-1231 on ``u_gather.u_xbar_odd.window\[24\]$_DFF_P_/SE``, the pin of the second
+       run; FLW-0925 wrote it to ``eco_route_clear.txt``, and the ``route`` target ran the stage again
+   * - ECO stage, second run
+     - 40.8 min, 42.6 GB peak
+     - FLW-0924: the cell's 4 nets lost their wires first; 5 cells added, 695 nets routed again, 0
+       router violations, 12 swaps (``eco.rpt`` as under "Third attempt")
+   * - final report and GDS
+     - 5.3 min
+     - ``6_final.odb`` and ``6_final.gds``
+   * - ``signoff run --record``
+     - 18:09 to 18:36
+     - SIGNOFF PASS, 28 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   * - own checks
+     - 18:36 to 18:49
+     - all passed but the clock report (below)
+
+The retry of f28243c ran here end to end for the first time: the first run of the ECO stage stopped on
+the same pin as the second run's had, listed it, and the second run routed clean. The SHA-1 of
+``5_2_route.odb``, ``5_3_fillcell.odb`` and ``6_final.odb`` equals the third attempt's, and
+``runs/signoff.csv`` came out unchanged. ``6_final.gds`` has the same size as the third attempt's and
+differs from it in 1,038 bytes; the differences that were read are the records' time stamps, and the
+two files were not compared further.
+
+The project's own checks after sign-off, on this database:
+
+- ``check-layout``: 5 items, 0 missed (SLVT share 6.2%, utilization 48.4% routed and 46.3% at the
+  start, crossbar tracks as under "Third attempt"); its five bad copies rejected, each on its own item.
+- ``check-spares``: 7 items, 0 missed (1,120 cells in 80 modules, every input on its tie, every output
+  open, no clock or chain, 960 dont_touch, all LVT, 25.4 um at most from a row point to a module); both
+  bad copies rejected (a spare that drives a functional pin, on outputs and on clock and scan; an area
+  without a module, 32.6 um, on distance).
+- ``clock-report``: **failed**, as in release 1.1, on the SRAM clock lead only: 28.8 to 93.4 ps at SS
+  (8 of 10 outside 30 to 60 ps) and -2.3 to 45.4 ps at FF (4 of 10 outside). ``clk`` insertion 432.9 ps
+  mean at SS with 73.7 ps of skew, 259.5 ps at FF with 75.6 ps; port registers within +36.9 ps at SS and
+  +42.1 ps at FF of the flop mean (limit 44.4 ps). Both of its bad copies rejected.
+- The ECO stage's two bad copies and the routing audit's three bad inputs: all rejected.
+- ``check-floorplan``: 11 items, 0 missed.
+- ``scan-shift``: all nine chains shift (8 of 1,643 to 1,644 flops on ``clk``, 138 on ``cfg_clk``);
+  both broken netlists rejected.
+- ``make formal``: the 5 proofs pass, and each of the 4 bad copies fails.
+- ``vinterp-entry``: 1,152 groups pass, and the copy without the clamp fails (36 misses).
+- ``reset-xstate``: passed, and the register without reset rejected.
+
+Hand-off views: ``make views VIEWS_CORES=4 FLOW_WORK=/var/cache/fxe/rel17/build/flow`` on a second
+clean clone of 10a4f4d, 18:15 to 18:34. The views check gave 0 misses and the top check 0 misses:
+model against flat -20.0 / +13.7 ps at SS and -13.0 / +8.8 ps at FF in ``func`` (``shift`` -20.0 / +13.7
+and -13.0 / +8.2 ps), against 30 and 15 ps; the top's global route 0 overflow (4,017 um, 1,070 nets),
+261 cells in the notch.
 
 Runs toward this release
 ------------------------
@@ -65,10 +147,19 @@ Runs toward this release
        written by hand, before the command, with the one pin from the second run's log
        (``u_gather.u_xbar_odd.window\[24\]$_DFF_P_/SE``), which saved the twenty minutes up to the stop
      - ECO stage 37.9 min, 42.3 GB peak, 0 router violations; GDS; SIGNOFF PASS (below); the project's
-       own checks of ``make signoff`` were still running at 14:50 (see "Not run")
+       own checks of ``make signoff`` were still running at 14:50; all but the clock report passed
+   * - release run: a clean clone of 10a4f4d, from 15:20
+     - ``make signoff NUM_CORES=8 SIGNOFF_CORES=10`` as one command, with an empty build folder
+     - the ECO stage stopped once with DRT-1231 on the same pin, listed it and ran again in a new session
+       with 0 router violations; the final database equals the third attempt's; SIGNOFF PASS with 28
+       checks passed; own checks all passed but the clock report (SRAM clock lead); see "Release run"
 
 Third attempt
 -------------
+
+The release run's database is the same as this one, so the figures of this section are the release's.
+They were first read on the third attempt's clone; the ECO report and sign-off's figures were read on
+the release run's too, and are equal.
 
 The ECO stage (``eco.rpt``):
 
@@ -95,7 +186,7 @@ Sign-off (``build/signoff/full/report.json`` of the clone; runs/signoff.csv is i
 
    * - check
      - release 1.1 (1858955)
-     - release 1.2, third attempt (f28243c)
+     - release 1.2 (10a4f4d, and the third attempt at f28243c alike)
    * - verdict
      - SIGNOFF PASS, 28 passed
      - SIGNOFF PASS, 28 passed
@@ -377,18 +468,9 @@ These views are of a database that is not signed off and are not handed off.
 Not run
 -------
 
-- A clean ``make signoff`` of the final commit as one command from an empty build folder. The third
-  attempt's database comes from three commands in two clones (the second run's clone, continued at
-  7f2ffa8 and f28243c) and a hand-written list of one pin for the ECO stage's new-session retry, so the
-  retry itself (FLW-0925 and the route target's loop) has not run end to end.
-- ``signoff run --release`` on the third attempt's build.
-- The project's own checks that ``make signoff`` runs after the sign-off had not all finished when this
-  record was written. Finished by 14:57: ``check-layout`` (5 items, 0 missed) and its five bad copies
-  rejected; ``check-spares`` (7 items, 0 missed: 1,120 cells in 80 modules, 25.4 um at most from a row
-  point, every input on its tie, every output open, LVT) and both bad copies rejected on their own
-  items; the clock report and both of its bad copies; the ECO stage's two bad copies and the routing
-  audit's three bad inputs, all rejected; by 15:01 also the floorplan check (11 items, 0 missed) and scan
-  shift (every chain shifted, both broken netlists rejected). Not finished: proofs, sweep and reset
-  simulation, which read the RTL (release 1.1's; CI ran them on f28243c).
+- ``signoff run --release`` on the release run's build: see the README's Releases table for whether it
+  has run.
+- The third attempt's own proofs, sweep and reset simulation had not finished when its figures were
+  written; the release run ran them all (under "Release run").
 
 .. image:: release-1.2-route.png

@@ -19,3 +19,4 @@ release-1.1,2026-12-25,1858955 (make signoff from a clean clone),6_final and sig
 spares-grt,2026-12-25,af84b49 (working tree; placement to global route from the floorplan of release 1.1),5_1_grt,0.0,0.0,10.0,0,not run,not measured,103688
 release-1.2,2026-12-25,89dbea4 (make signoff from a clean clone; stopped in the ECO stage; signoff run without the ECO stage),6_final without ECO and signoff run,-1.8,-1.8,-14.7,0,0 (routing); passed (drc),14572,103202
 release-1.2,2026-12-25,f28243c (make signoff in the clone of 660be17's clean run; ECO stage onwards at f28243c),6_final and signoff run,4.9,0.0,5.4,0,0 (routing); 0 (drc),14365,103208
+release-1.2,2026-12-25,10a4f4d (make signoff as one command from a clean clone; the release),6_final and signoff run,4.9,0.0,5.4,0,0 (routing); 0 (drc),14365,103208

@@ -6,7 +6,7 @@ hole filler, a bilinear vector interpolator, a gather crossbar over eight line-b
 bilinear RGB lanes. It is hardened as one flat ASAP7 block at 1.125 GHz with ten SRAM macros, in an
 L-shaped outline whose northeast quarter belongs to the compositor.
 
-<img src="runs/release-1.1-route.png" alt="routed block" width="320">
+<img src="runs/release-1.2-route.png" alt="routed block" width="320">
 
 The specification is [doc/interface.rst](doc/interface.rst), the implementation plan with its floorplan,
 clock tree and RTL freeze is [doc/plan.rst](doc/plan.rst), the review of the plan is
@@ -14,28 +14,19 @@ clock tree and RTL freeze is [doc/plan.rst](doc/plan.rst), the review of the pla
 and the notes for the SoC integrator are [doc/integration.rst](doc/integration.rst). Runs and their records
 are in [runs/](runs/).
 
-## Status: signed off (release 1.1)
+## Status: signed off (release 1.2)
 
-Release 1.1 is the block that `make signoff` built as one command from a clean clone of
-commit 1858955 (runs/release-1.1.rst). It gave SIGNOFF PASS with 28 checks passed, setup and hold met in
-both modes at SS, TT and FF, and no slew, capacitance or fanout miss. `signoff run --release` on the same
-build also gave SIGNOFF PASS. The project's own checks passed on that database (floorplan, layout with the crossbar track report, scan shift through all nine chains,
-four-state reset, proofs, column-entry sweep, ECO bad copies), except the clock report. Two targets of
-the plan that sign-off does not judge are missed after three tries each, and stand in
-[signoff/pending](signoff/pending): the SRAM clock lead and the clock tree's insertion and skew. The
-hand-off views of the release are made by `make views` from its final database.
-
-Release 1.2 adds spare cells for metal-only changes (doc/plan.rst, "Spare cells"): 1,120 LVT cells in
-80 modules, every row point within 30 um of one. Its database **gave SIGNOFF PASS with 28 checks passed**
-(`signoff run --record`, runs/release-1.2.rst): setup +4.9 ps at SS, hold +9.2 / +7.6 / +5.4 ps at SS /
-TT / FF, no slew pin over, 0 DRC and 0 router violations, and its views and the top check passed. That
-database was built by the committed flow of f28243c in the clone of an earlier run, continued from its
-routed database after two ECO-stage faults were fixed (a router violation at the notch edge, and a
-DRT-1231 stop), with the ECO stage's one-pin retry list written by hand. A clean `make signoff` of the
-final commit as one command has not been run, and the project's own checks after the sign-off had not
-all reported when the record was written. So the block still goes out as release 1.1 until that clean
-run passes, and every figure below is release 1.1's unless it says otherwise. signoff/pending lists
-this (release_1_2_clean_run).
+Release 1.2 is the block that `make signoff` built as one command from a clean clone of commit 10a4f4d
+(runs/release-1.2.rst). It gave **SIGNOFF PASS with 28 checks passed**: setup and hold met in both modes
+at SS, TT and FF, no slew, capacitance or fanout miss, 0 DRC and 0 router violations. It adds spare cells
+for metal-only changes to release 1.1 (doc/plan.rst, "Spare cells"): 1,120 LVT cells in 80 modules,
+every row point within 25.4 um of one (limit 30 um), and `make check-spares` passes on its database and
+rejects both bad copies. The project's own checks passed on that database (floorplan, layout with the
+crossbar track report, spare cells, scan shift through all nine chains, four-state reset, proofs,
+column-entry sweep, ECO bad copies), except the clock report, so the command ended with status 1, as
+release 1.1's did. Two targets of the plan that sign-off does not judge are missed after three tries
+each, and stand in [signoff/pending](signoff/pending): the SRAM clock lead and the clock tree's
+insertion and skew. `make views` on its final database gave views whose check and top check passed.
 
 Changes after release 1.0 (doc/plan.rst):
 
@@ -47,9 +38,13 @@ Changes after release 1.0 (doc/plan.rst):
 | ECO stage of Vt swaps before the fillers (9d4b5ec) | release 1.1 | 2 swaps, slew pins 8 to 4 at SS |
 | design repair again after the global-route step's timing repair (a975cde) | global route of 9d4b5ec; post-1.0-signoff | worst slew at global route 291.9 to 255.8 ps at SS; slew pins after routing 42 / 16 / 35 (SS / TT / FF) in release 1.0, 4 / 0 / 0 |
 | routed repair in the ECO stage: hold buffers, a buffer for far loads over the slew limit, rerouting (21711bd, 99a0ba5, c2dce95) | release 1.1 | hold -10.0 ps on 2 endpoints to +8.8 ps at SS in the flow's timing; slew pins 4 to 0 |
+| 1,120 spare cells in 80 modules after global placement (doc/plan.rst, "Spare cells") | release 1.2 | setup and hold within 10 ps of release 1.1's at every corner and all met, utilization 48.4% routed against 48.1% |
+| a flop over 45 ps of clock slew moved below the nearest leaf buffer in the tree step (660be17) | release 1.2 | worst flop clock slew at the tree step 73.0 to 31.9 ps; 27.1 ps at TT in sign-off |
+| ECO routing keeps M1 to M3 off strips inside the notch edges (eba7bc4) | release 1.2 | the router violation of `pix_tdata[54]` at the notch gone, 0 violations |
+| a DRT-1231 stop in the ECO stage lists its pins and the stage runs again with their nets cleared (f28243c) | release 1.2 | one stop on one pin, then 0 violations |
 
-Every figure below comes from run release-1.1 (commit 1858955). Figures that rest on the typical-only
-SRAM views are estimates.
+Every figure below comes from run release-1.2 (commit 10a4f4d); runs/release-1.2.rst sets them against
+release 1.1's. Figures that rest on the typical-only SRAM views are estimates.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -57,21 +52,22 @@ SRAM views are estimates.
 | cycles per strip line (workload, 256 lines) | at most 40 | 36.21 | met |
 | line and branch coverage | 90% each | 100% and 100%, five points excluded with reasons | met |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (5 survivors, doc/verification.rst) | met |
-| setup, both modes, every corner | 0 | +6.4 ps at SS in func; +129.7 ps TT, +171.7 ps FF; +328.7 ps in shift | met |
-| hold, both modes, every corner | 0 | +10.5 ps at SS, +5.2 ps at TT, +1.9 ps at FF | met |
-| slew | Liberty's 320 ps | no pin over | met |
-| port registers against the mean arrival | 5% of the period (44.4 ps) | +34.0 ps at SS, +38.6 ps at FF | met |
+| setup, both modes, every corner | 0 | +4.9 ps at SS in func; +127.7 ps TT, +180.6 ps FF; +319.3 ps in shift | met |
+| hold, both modes, every corner | 0 | +9.2 ps at SS, +7.6 ps at TT, +5.4 ps at FF | met |
+| slew | Liberty's 320 ps | no pin over, worst 311.5 ps at SS | met |
+| port registers against the mean arrival | 5% of the period (44.4 ps) | 34.6 ps at SS, 37.6 ps at FF | met |
 | netlist matches the RTL (rtl) | every register | 7 of 7 items | met |
 | equivalence, DRC, LVS, routing | kit deck, no error beyond a stock block's | passed, 0 DRC and 0 router violations | met |
 | die area (outline) | at most 75,846 um2 | 75,845 um2, 275.40 um box with the NE quarter left out | met |
-| placed cells | 100,000 planned | 101,870 (96,618 synthesized) | met (size check) |
-| utilization over the L | 46% at the start | 46.3% at the start, 48.1% routed | met |
-| SLVT share | at most 28% of cells | 6.3% | met |
-| workload power (estimate) | | 100.1 mW, 55.8 mW in the macros | |
+| placed cells | 100,000 planned | 103,208 with 1,120 spares (96,618 synthesized) | met (size check) |
+| utilization over the L | 46% at the start | 46.3% at the start, 48.4% routed | met |
+| SLVT share | at most 28% of cells | 6.2% | met |
+| workload power (estimate) | | 100.2 mW, 55.8 mW in the macros | |
 | static IR drop per rail (estimate) | 3% | 2.11% | met |
-| clock insertion and skew at the flops | 400 and 60 ps at SS, 250 and 45 ps at FF (doc/plan.rst) | 437.2 and 71.9 ps at SS, 258.5 and 75.0 ps at FF | missed after three tries |
-| SRAM clock lead | 30 to 60 ps at SS and FF | 32.6 to 100.9 ps at SS, 12.7 to 49.1 ps at FF | missed after three tries |
+| clock insertion and skew at the flops | 400 and 60 ps at SS, 250 and 45 ps at FF (doc/plan.rst) | 432.9 and 73.7 ps at SS, 259.5 and 75.6 ps at FF | missed after three tries |
+| SRAM clock lead | 30 to 60 ps at SS and FF | 28.8 to 93.4 ps at SS, -2.3 to 45.4 ps at FF | missed after three tries |
 | scan chains | 8 on clk, 1 on cfg_clk | 8 x 1,643-1,644 and 138, all shift | met |
+| spare cells (doc/plan.rst) | about 1% of the cells, a module within 30 um of every row point | 1,120 cells (1.09%) in 80 modules, 25.4 um at most | met |
 | control outputs known after reset (four-state) | no X | passed on RTL and netlist | met |
 
 The SRAM lead cannot hold the window at both corners with the kit's LVT and SLVT buffers, since the
@@ -82,13 +78,14 @@ the top of the northwest arm come out about 50 ps after the flop mean.
 ### Crossbar track use
 
 Signal wire against free track length over the crossbar region (the elbow and both stage-1 areas, 15,662
-um2) of the final database, from `make check-layout` in run release-1.1. Global route had no overflow. The
-congestion picture is runs/release-1.1-congestion.png.
+um2) of the final database, from `make check-layout` in run release-1.2. Global route had no overflow. The
+congestion picture of release 1.1, whose shares are within 0.2 points of these, is
+runs/release-1.1-congestion.png.
 
 | layer | M2 | M3 | M4 | M5 | M6 | M7 |
 |---|---|---|---|---|---|---|
-| share of free tracks | 22.5% | 30.4% | 21.5% | 13.5% | 8.0% | 4.0% |
-| global route use | 70.8% | 63.5% | 49.2% | 42.0% | 45.9% | 39.0% |
+| share of free tracks | 22.6% | 30.3% | 21.7% | 13.3% | 7.9% | 4.2% |
+| global route use | 70.9% | 63.5% | 49.3% | 41.9% | 45.8% | 39.1% |
 
 ## Tools
 
@@ -117,8 +114,8 @@ package is installed from a registry.
 |---|---|---|---|
 | 1.0 | a2ffb00 | [runs/release-1.0.rst](runs/release-1.0.rst) | SIGNOFF FAIL (setup -62.7 ps at SS on 21 endpoints) |
 | 1.1 | 1858955 | [runs/release-1.1.rst](runs/release-1.1.rst) | SIGNOFF PASS |
-| 1.2 | f28243c | [runs/release-1.2.rst](runs/release-1.2.rst) | SIGNOFF PASS on a database built by f28243c's flow from an earlier run's routed database; a clean one-command run is still to come |
+| 1.2 | 10a4f4d | [runs/release-1.2.rst](runs/release-1.2.rst) | SIGNOFF PASS |
 
 A release is the commit that its run built. It stays buildable from that commit, for example
-`git checkout 1858955 && make signoff` (about 3.5 hours on 8 cores, with about 42 GB of memory at
+`git checkout 10a4f4d && make signoff` (about 3.5 hours on 8 cores, with about 42 GB of memory at
 detailed routing and in the ECO stage). `make views` then writes its hand-off views.
