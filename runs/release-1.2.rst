@@ -11,9 +11,9 @@ project's own checks that the command runs after sign-off all passed but one, th
 misses the SRAM clock lead as release 1.1 did (signoff/pending, sram_clock_lead); so the command ended
 with status 1.
 
-Three earlier runs toward the release each stopped in the ECO stage on a router fault, and each fault got
-a fix in the flow (table below). The last of them, the third attempt, continued an earlier clone at
-f28243c from its routed database. The release run built a final database that is byte for byte the
+The two runs before it stopped in the ECO stage on router faults, and each fault got a fix in the flow
+(table below). A third attempt then continued the second run's clone at f28243c from its routed
+database and passed. The release run built a final database that is byte for byte the
 third attempt's, so every figure of the ECO stage, sign-off, the layout and spare-cell checks and the
 clock report below is the release run's as well.
 
@@ -31,7 +31,7 @@ NUM_CORES=8 SIGNOFF_CORES=10`` as one command from 15:20 (log of the command, an
      - result
    * - synthesis
      - 2.9 min
-     - 96,618 cells, the netlist of release 1.1
+     - 96,618 cells; ``1_2_yosys.v`` has the SHA-256 of release 1.1's
    * - floorplan, placement
      - 1.1 min, 9.6 min
      - 1,120 spare cells in 80 modules, chains of 1,643 to 1,644 and 138 flops
@@ -465,11 +465,20 @@ passed: worst model against flat -20.2 / +13.9 ps at SS and -13.1 / +8.3 ps at F
 within 0.2 ps), against 30 and 15 ps, and the top's global route 0 overflow with 261 cells in the notch.
 These views are of a database that is not signed off and are not handed off.
 
+Release bars
+------------
+
+``signoff run signoff/fxe.toml -j 10 --release --out build/signoff/release`` on the release run's build
+(the clone of 10a4f4d, 18:55 to 19:18) gave **SIGNOFF PASS with 29 checks passed**; not applicable:
+frozen, antenna, rebuilt, levels, faults. Its record check compared 16 figures with runs/signoff.csv and
+passed them all.
+
+CI (``.ci/run`` with an empty HOME) on a clean clone of dc31e2f, the commit that records this run, ran
+from 18:58 to 19:14 and ended with status 0.
+
 Not run
 -------
 
-- ``signoff run --release`` on the release run's build: see the README's Releases table for whether it
-  has run.
 - The third attempt's own proofs, sweep and reset simulation had not finished when its figures were
   written; the release run ran them all (under "Release run").
 

@@ -26,7 +26,8 @@ crossbar track report, spare cells, scan shift through all nine chains, four-sta
 column-entry sweep, ECO bad copies), except the clock report, so the command ended with status 1, as
 release 1.1's did. Two targets of the plan that sign-off does not judge are missed after three tries
 each, and stand in [signoff/pending](signoff/pending): the SRAM clock lead and the clock tree's
-insertion and skew. `make views` on its final database gave views whose check and top check passed.
+insertion and skew. `signoff run --release` on the same build also gave SIGNOFF PASS (29 checks), and
+`make views` on its final database gave views whose check and top check passed.
 
 Changes after release 1.0 (doc/plan.rst):
 
@@ -114,7 +115,7 @@ package is installed from a registry.
 |---|---|---|---|
 | 1.0 | a2ffb00 | [runs/release-1.0.rst](runs/release-1.0.rst) | SIGNOFF FAIL (setup -62.7 ps at SS on 21 endpoints) |
 | 1.1 | 1858955 | [runs/release-1.1.rst](runs/release-1.1.rst) | SIGNOFF PASS |
-| 1.2 | 10a4f4d | [runs/release-1.2.rst](runs/release-1.2.rst) | SIGNOFF PASS |
+| 1.2 | 10a4f4d | [runs/release-1.2.rst](runs/release-1.2.rst) | SIGNOFF PASS, and `signoff run --release` on its build SIGNOFF PASS |
 
 A release is the commit that its run built. It stays buildable from that commit, for example
 `git checkout 10a4f4d && make signoff` (about 3.5 hours on 8 cores, with about 42 GB of memory at
