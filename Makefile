@@ -66,6 +66,8 @@ signoff: gds
 	$(MAKE) test-check-spares || status=1; \
 	$(MAKE) clock-report CLOCK_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) test-clock-report CLOCK_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) check-mode-clocks MODES_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) test-check-mode-clocks MODES_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) test-eco || status=1; \
 	$(MAKE) test-eco-route || status=1; \
 	$(MAKE) check-floorplan FXE_CHECK_ODB=$(FINAL_ODB) || status=1; \
@@ -264,6 +266,36 @@ test-eco-route:
 
 # CLOCK REPORT
 # Insertion, skew, SRAM leads and hold buffers of a database after the tree, one corner a session:
+# MODE CLOCKS
+# With the kit's Liberty, as the flow and the views read it, every register on a clock must have a timed
+# pin in each mode. The bad case is the shift SDC that held scan_en and scan_mode on the ports.
+MODES_ODB ?= $(FINAL_ODB)
+MODES_WORK = $(FLOW_WORK)/modes
+
+.PHONY: check-mode-clocks test-check-mode-clocks
+
+check-mode-clocks:
+	mkdir -p $(MODES_WORK)
+	status=0; \
+	for mode in func shift; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_mode_clocks.tcl RUN_LOG_NAME_STEM=mode_clocks_$$mode \
+			CLOCKS_ODB=$(MODES_ODB) CLOCKS_MODE=$$mode CLOCKS_SDC=$(or $(MODES_SDC),$(CURDIR)/flow/fxe_$$mode.sdc) \
+			CLOCKS_OUT=$(MODES_WORK)/$$mode.txt || status=1; \
+	done; \
+	exit $$status
+
+test-check-mode-clocks:
+	mkdir -p $(MODES_WORK)
+	if $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_mode_clocks.tcl RUN_LOG_NAME_STEM=mode_clocks_bad \
+		CLOCKS_ODB=$(MODES_ODB) CLOCKS_MODE=shift CLOCKS_SDC=$(CURDIR)/tests/cases/shift_constants_on_ports.sdc \
+		CLOCKS_OUT=$(MODES_WORK)/bad.txt > $(MODES_WORK)/bad.log 2>&1; then \
+		echo "check_mode_clocks passed the shift SDC with constants on the ports"; exit 1; \
+	fi
+	grep -q '^ERROR mode shift: [0-9]* registers on a clock have no timed pin' $(MODES_WORK)/bad.log || \
+		{ tail -5 $(MODES_WORK)/bad.log; echo "check_mode_clocks failed the bad SDC, but not on untimed registers"; exit 1; }
+	grep '^mode shift' $(MODES_WORK)/bad.log
+	echo "check_mode_clocks rejected the shift SDC with constants on the ports, as it must"
+
 # make clock-report CLOCK_ODB=...
 CLOCK_ODB ?= $(FINAL_ODB)
 CLOCK_CORNERS = slow fast

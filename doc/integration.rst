@@ -147,7 +147,7 @@ input is driven by a BUFx2_ASAP7_75t_L and each output loads 4 fF. The minimum d
      - in
      - clk
      - held at 0
-     - held at 1
+     - 3,000
    * - ``rst_n``, ``cfg_rst_n``
      - in
      - none
@@ -300,7 +300,8 @@ place, and each input is meant to be driven by a BUFx2_ASAP7_75t_L as the budget
 one delay an arc, and the model takes the latest path to each output. Each ``_min`` view moves the
 clock-to-output tables down to the earliest arrival, and the top reads it with ``read_liberty -min``
 after the model itself. The ``func`` models hold ``scan_en`` and ``scan_mode`` at 0 and have no arcs on
-them, and the ``shift`` models hold both at 1, so each mode at the top is timed with its own models.
+them. The ``shift`` models time both as data and hold the scan flops' SE pins and the reset bypass at 1
+inside, so each mode at the top is timed with its own models.
 Each model's ``area`` is not the outline's and must not be used for floorplanning. ``write_timing_model``
 gives ``VDD`` and ``VSS`` as plain inputs, which the netlist does not have, so they are rewritten as
 pg_pins.
@@ -336,7 +337,7 @@ BUFx2_ASAP7_75t_L and every port net 10 um of wire. ``tests/top/fxe_top_layout.t
 modes, once with the models and once flat with ``fxe.v`` and the block's SPEF (``read_spef -path``). For
 each block input it compares the setup and hold slack of the worst path through the pin, and for each
 output the slack at the top's capture register. A port without a path in either timing must be one that
-the block leaves unread or ties off, a scan control that the mode holds, or a reset's hold check, and
+the block leaves unread or ties off, a scan control that ``func`` holds, or a reset's hold check, and
 any other row without a match fails. The tolerance is derived in the plan (30 ps at SS, 15 ps at FF).
 OpenSTA keys a net's parasitics on its top-level net, so ``read_spef -path`` alone leaves the block's port
 nets out of flat timing. The check writes each top net with the block's port net stitched in, and reads
@@ -359,13 +360,16 @@ written, no cell stayed in the notch. The top's steps are as follows.
   measures the bounding box, so judge placement by the detailed placer's own report.
 - Global routing reads the obstructions on M1 to M8 and routes over the notch and to its pins.
 
-Shift at the top. ``scan_mode`` holds every clock gate open, and OpenSTA passes no clock edge through a
-gate whose test enable is held at 1. The registers behind the gates (the stream ports' own) therefore
-have no clock in shift, neither in the ``shift`` models nor in flat timing in OpenSTA. The ``shift``
-models hold 317 setup arcs but only 32 clock-to-output arcs (``frame_tready``, ``vec_tready``,
-``reg_ack``, 28 bits of ``reg_rdata`` and ``scan_out[8]``), so ``scan_out[7:0]`` and the pixel stream have
-none. The top must time those shift paths with a tool that passes the gates, or take them from sign-off,
-which times them. ``check-top`` counts these rows apart and accepts them in ``shift`` only.
+Shift at the top. ``scan_en`` and ``scan_mode`` both reach every clock gate's SE through the test-enable
+OR, and OpenSTA passes no clock edge through the kit's ICGx1 once SE is held at 1. ``fxe_shift.sdc``
+therefore holds each scan flop's SE pin and the reset bypass at 1, not the ports, and times ``scan_en``
+and ``scan_mode`` as data, so every register has a clock in ``shift``. The ``shift`` models carry these
+constants inside, with 326 setup and 284 clock-to-output arcs, ``scan_out[7:0]``, the pixel stream,
+``scan_en`` and ``scan_mode`` included. The top must not hold either port at 1 in ``shift``. In flat
+timing it holds the same pins inside the block, found by query as ``tests/top/fxe_top_shift.sdc`` does,
+and with the models it holds nothing. Until release 1.2 the SDC held the ports, and the ``shift`` models
+had only 32 clock-to-output arcs. Sign-off timed every register in ``shift`` all along, because it reads
+a copy of the kit's Liberty in which the clock passes the gate (runs/shift-mode.rst).
 
 .. list-table::
    :header-rows: 1
@@ -375,10 +379,10 @@ which times them. ``check-top`` counts these rows apart and accepts them in ``sh
    * - worst model against flat, ``func`` and ``shift``, SS
      - setup -20.0 ps, hold +13.7 ps (``scan_out[8]``), tolerance 30 ps
    * - worst model against flat, FF
-     - setup -13.0 ps (``scan_out[8]``), hold +8.8 ps in ``func`` (``pix_tdata[245]``) and +8.2 ps in
-       ``shift`` (``scan_out[8]``), tolerance 15 ps
+     - setup -13.0 ps (``scan_out[8]``), hold +8.8 ps (``pix_tdata[245]``) in ``func`` and ``shift``,
+       tolerance 15 ps
    * - rows compared, ``func`` and ``shift``
-     - 1,214 and 696 at each corner
+     - 1,214 and 1,218 at each corner
    * - top cells, in the notch
      - 1,068 (686 DFFHQNx1, 382 BUFx2), 261
    * - top global route, M2 to M7

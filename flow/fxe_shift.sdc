@@ -8,10 +8,53 @@ set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # SCAN CONTROL
-# Shift mode: every scan flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
-# Shift mode: clock gates pass the clock
-set_case_analysis 1 [get_ports scan_mode]
+# The shift constants stay off the clock gates' SE pins. Held at 1 there, the kit's ICG passes no clock
+# edge in OpenSTA, which leaves every register behind a gate without a clock. scan_en and scan_mode both
+# reach SE through the test-enable OR, so the constant goes on each scan flop's SE pin and on scan_mode's
+# other loads (the reset synchronizers' bypass), and the OR's inputs are timed as data.
+# Spare flops have SE tied low and are left out.
+set shift_enables {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ne "SE"} {
+        continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] > 0 && [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        continue
+    }
+    lappend shift_enables $pin
+}
+set_case_analysis 1 $shift_enables
+
+# Gates that drive the ICGs' SE pins, through buffers
+set gate_enable_cells {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ne "SE"} {
+        continue
+    }
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    while {[regexp {^(BUF|HB)} [get_property $driver ref_name]]} {
+        set input [get_pins -of_objects $driver -filter "direction == input"]
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
+    }
+    lappend gate_enable_cells [get_full_name $driver]
+}
+
+# Loads of scan_mode, through buffers, but the test-enable gates
+set mode_loads {}
+set mode_nets [list [get_nets scan_mode]]
+while {[llength $mode_nets] > 0} {
+    set mode_nets [lassign $mode_nets net]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
+            lappend mode_nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        } elseif {[get_full_name $cell] ni $gate_enable_cells} {
+            lappend mode_loads $pin
+        }
+    }
+}
+set_case_analysis 1 $mode_loads
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -53,7 +96,7 @@ set_input_delay {*}$cfg_arrival -min 0 $cfg_inputs
 set_output_delay {*}$cfg_arrival -max $port_delay $cfg_outputs
 set_output_delay {*}$cfg_arrival -min 0 $cfg_outputs
 
-# clk: scan enable and test mode, held by case analysis above
+# clk: scan enable and test mode, free in this mode
 set scan_controls [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_arrival -max $port_delay $scan_controls
 set_input_delay {*}$core_arrival -min 0 $scan_controls

@@ -255,3 +255,17 @@ count from mean clock arrivals of 407.9 ps at SS and 241.8 ps at FF for ``clk`` 
 sign-off's. The models have not been compared with flat timing, and no top has read the views.
 
 .. image:: release-1.1-route.png
+
+Shift mode
+----------
+
+The shift figures above are sign-off's, and they cover every register, those behind the clock gates
+included. This release's shift SDC held ``scan_en`` and ``scan_mode`` at 1 on the ports, which reach
+every gate's SE, but sign-off reads a copy of the kit's SEQ Liberty in which the gate's clock arcs carry
+no ``when`` condition, so the clock passed the gates. Its shift reports at SS hold 28,557 setup
+endpoints, 14,862 of them in ``u_gather``, and paths to all 9 ``scan_out`` bits and 244 pixel-stream
+outputs. OpenSTA with the kit's own Liberty, as the flow's reports and ``make views`` read it, gave the
+registers behind the gates no clock in ``shift``, so this release's shift models carry no arc of
+``scan_out[7:0]`` or the pixel stream (runs/views-top.rst). The scan paths between flops are timed in
+``func`` too, and the worst hold at SS lies on the same SI pin in both modes (``u_seq.group_history[3]``/SI, +10.5 ps). The shift SDC now
+holds the scan flops' SE pins instead (runs/shift-mode.rst).

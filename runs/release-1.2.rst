@@ -483,3 +483,17 @@ Not run
   written; the release run ran them all (under "Release run").
 
 .. image:: release-1.2-route.png
+
+Shift mode
+----------
+
+The shift figures above are sign-off's, and they cover every register, those behind the clock gates
+included. This release's shift SDC held ``scan_en`` and ``scan_mode`` at 1 on the ports, which reach
+every gate's SE, but sign-off reads a copy of the kit's SEQ Liberty in which the gate's clock arcs carry
+no ``when`` condition, so the clock passed the gates. Its shift reports at SS hold 28,557 setup
+endpoints, 14,874 of them in ``u_gather``, and paths to all 9 ``scan_out`` bits and 244 pixel-stream
+outputs. OpenSTA with the kit's own Liberty, as the flow's reports and ``make views`` read it, gave the
+registers behind the gates no clock in ``shift``, so this release's shift models carry no arc of
+``scan_out[7:0]`` or the pixel stream (runs/views-top.rst). The scan paths between flops are timed in
+``func`` too, and the worst hold at SS lies on the same SI pin in both modes (``u_vinterp.issue_vy[50]``/SI from ``scan_in[1]``, +9.2 ps). The shift SDC now
+holds the scan flops' SE pins instead (runs/shift-mode.rst).

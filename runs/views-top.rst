@@ -130,3 +130,79 @@ Not run
 ``read_sdf`` warns (STA-0191) on the plain IOPATH lines that ``write_sdf`` puts beside the conditional
 ones of some AO and OA cells, and those arcs keep their computed, underated delay; the differences above
 include this. The top was not routed in detail, and no SDF of the top was written.
+
+Shift with the constants on the scan flops
+------------------------------------------
+
+``fxe_shift.sdc`` held ``scan_en`` and ``scan_mode`` at 1 on the ports. Both reach the SE pin of every
+clock gate through the test-enable OR, and the kit's ICGx1 passes no clock edge in OpenSTA once SE is held
+at 1, so the registers behind the gates had no clock in shift. The ``shift`` models had 32
+clock-to-output arcs, and ``check-top`` accepted the 518 rows behind the gates as unclocked. The SDC now
+puts the constant on each scan flop's SE pin (13,283 pins, the spares' tied SE left out) and on the one
+other load of ``scan_mode``, the reset bypass. Both ports are free and timed as data.
+
+``tests/top/fxe_top_shift.sdc`` does the same in flat timing, where it finds the pins by query inside
+``u_fxe``. On the release's netlist it holds the same 13,283 SE pins and the same bypass input as the
+written ``fxe_shift.sdc``. The model carries the constants inside and has no such pins, so the model run
+sets none. A flat run that finds no SE pin, test-enable gate or ``scan_mode`` load stops, as it did on a
+block netlist cut down to its ports::
+
+    Error: fxe_top_shift.sdc, 56 0 scan flop SE pins, 0 test-enable gates and 0 scan_mode loads in the flat netlist
+
+``scripts/check_top.py`` no longer accepts unclocked rows, and ``scan_en`` and ``scan_mode`` count as held
+in ``func`` only. A row without a path in both timings must belong to an unread or tied port, a constant
+or a reset's hold check. On the release's views written from the old SDC, and with the old top SDC, the
+check now fails at both corners::
+
+    MISS  shift SS rows                      pix_tlast setup without a path; pix_tlast hold without a path; pix_tvalid setup without a path; pix_tvalid hold without a path and 514 more
+    MISS  shift FF rows                      pix_tlast setup without a path; pix_tlast hold without a path; pix_tvalid setup without a path; pix_tvalid hold without a path and 514 more
+
+We then ran ``make views VIEWS_CORES=4`` with ``FLOW_WORK`` at release 1.2's build
+(``6_final.odb`` of commit 10a4f4d) and ``VIEWS_WORK`` at an empty folder of its own, and
+``make test-views`` and ``make test-top`` on the same views. They ran from commit e2aed9f with these
+changes in the working tree, from 20:09 to 20:38 UTC on 2026-12-25, and all three passed. ``check-top``
+gave 0 misses::
+
+    ok    shift SS rows                      every port matched, 154 rows without a path in either (unread, tied, held by the mode or reset hold)
+    ok    shift SS model against flat        worst setup -20.0 ps at scan_out[8], hold +13.7 ps at scan_out[8], 1218 rows, tolerance 30 ps
+    ok    shift FF rows                      every port matched, 154 rows without a path in either (unread, tied, held by the mode or reset hold)
+    ok    shift FF model against flat        worst setup -13.0 ps at scan_out[8], hold +8.8 ps at pix_tdata[245], 1218 rows, tolerance 15 ps
+
+The ``func`` items did not change (1,214 rows, 158 without a path). In ``shift``, ``scan_out[7:0]`` and the
+pixel stream now have paths in the models and in flat timing, and the flat paths take their clock through
+the gates (``u_output_gate.u_icg`` for ``pix_tvalid``). The rows left without a path are those of the 56
+unread inputs, the 20 tied outputs and the two resets' hold checks. Each of the 1,214 rows that both modes
+share is within 1.4 ps of its ``func`` difference, and the new ``scan_en`` and ``scan_mode`` rows are
+within 5.0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``shift``, release 1.2
+     - constants on the ports (release views)
+     - constants on the SE pins
+   * - model arcs, setup and clock-to-output
+     - 317, 32
+     - 326, 284
+   * - rows with a path, each corner
+     - 696
+     - 1,218
+   * - unclocked rows accepted
+     - 518
+     - none (no longer allowed)
+   * - rows without a path (unread, tied, held, reset hold)
+     - 158
+     - 154
+   * - worst model against flat, SS
+     - setup -20.0 ps, hold +13.7 ps (``scan_out[8]``)
+     - setup -20.0 ps, hold +13.7 ps (``scan_out[8]``)
+   * - worst model against flat, FF
+     - setup -13.0 ps, hold +8.2 ps (``scan_out[8]``)
+     - setup -13.0 ps (``scan_out[8]``), hold +8.8 ps (``pix_tdata[245]``)
+   * - written ``fxe_shift.sdc``
+     - 0.30 MB, 2 case analysis commands
+     - 1.28 MB, 13,284
+
+The views come from release 1.2's database as it stands. Sign-off's timing group on that database with
+the new shift SDC passed with the figures of the release (runs/shift-mode.rst). The top was not routed in
+detail.

@@ -284,10 +284,8 @@ with ThreadPoolExecutor(max_workers=int(os.environ.get("TOP_JOBS", "4"))) as poo
     results = {job: result for job, result in zip(jobs, pool.map(lambda job: run(*job), jobs))}
 
 # COMPARISON
-held = {"func": {"scan_en", "scan_mode"}, "shift": {"scan_en", "scan_mode"}}
-# scan_mode holds every clock gate open in shift, and OpenSTA passes no edge through a gate whose test
-# enable is held at 1, so the registers behind the gates have no clock there, in flat timing as in the model
-unclocked_modes = {"shift"}
+# Shift holds the scan flops' SE pins rather than the ports, so scan_en and scan_mode are held in func only
+held = {"func": {"scan_en", "scan_mode"}, "shift": set()}
 resets = {"rst_n", "cfg_rst_n"}
 with open(f"{work}/differences.txt", "w") as table:
     table.write("mode corner port check model flat difference\n")
@@ -301,7 +299,6 @@ with open(f"{work}/differences.txt", "w") as table:
             worst = {"setup": (0.0, "-"), "hold": (0.0, "-")}
             unmatched = []
             pathless = 0
-            unclocked = 0
             for port, direction in ports.items():
                 if port in clocks:
                     continue
@@ -319,12 +316,6 @@ with open(f"{work}/differences.txt", "w") as table:
                                   or (check == "hold" and port in resets))
                         if reason:
                             pathless += 1
-                        elif mode in unclocked_modes and (flat.get((port, "reach")) not in (None, "0")
-                                                          if direction == "input"
-                                                          else flat.get((port, "logic")) == "X"):
-                            # An input still reaches unclocked registers, and an output that is not
-                            # constant has no path only from unclocked registers
-                            unclocked += 1
                         else:
                             unmatched.append(f"{port} {check} without a path")
                         continue
@@ -338,8 +329,7 @@ with open(f"{work}/differences.txt", "w") as table:
             item(f"{mode} {corner} rows", not unmatched,
                  "; ".join(unmatched[:4]) + (f" and {len(unmatched) - 4} more" if len(unmatched) > 4 else "")
                  if unmatched else f"every port matched, {pathless} rows without a path in either (unread, tied, "
-                                   f"held by the mode or reset hold)"
-                                   + (f", {unclocked} unclocked behind open clock gates" if unclocked else ""))
+                                   f"held by the mode or reset hold)")
             largest = max(abs(worst["setup"][0]), abs(worst["hold"][0]))
             compared = sum(1 for port in ports for check in ("setup", "hold")
                            if model.get((port, check)) is not None and flat.get((port, check)) is not None)

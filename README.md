@@ -29,6 +29,14 @@ each, and stand in [signoff/pending](signoff/pending): the SRAM clock lead and t
 insertion and skew. `signoff run --release` on the same build also gave SIGNOFF PASS (29 checks), and
 `make views` on its final database gave views whose check and top check passed.
 
+Shift mode's SDC now holds the scan flops' SE pins and the reset bypass at 1, not the `scan_en` and
+`scan_mode` ports, because with the ports held the kit's clock gate passes no clock in OpenSTA. Sign-off
+reads its own copy of that Liberty, in which the clock passes, so its shift figures of releases 1.1 and
+1.2 covered every register, and its timing group on release 1.2's database gives the same figures with
+the new SDC. The release shift views did not: they had no arc of `scan_out[7:0]` or the pixel stream. The
+views rebuilt from the new SDC have them, and `make check-mode-clocks` holds every register on a clock to
+a timed pin in both modes with the kit's Liberty (runs/shift-mode.rst).
+
 Changes after release 1.0 (doc/plan.rst):
 
 | change | what it was judged on | figure |
@@ -43,6 +51,7 @@ Changes after release 1.0 (doc/plan.rst):
 | a flop over 45 ps of clock slew moved below the nearest leaf buffer in the tree step (660be17) | release 1.2 | worst flop clock slew at the tree step 73.0 to 31.9 ps; 27.1 ps at TT in sign-off |
 | ECO routing keeps M1 to M3 off strips inside the notch edges (eba7bc4) | release 1.2 | the router violation of `pix_tdata[54]` at the notch gone, 0 violations |
 | a DRT-1231 stop in the ECO stage lists its pins and the stage runs again with their nets cleared (f28243c) | release 1.2 | one stop on one pin, then 0 violations |
+| shift SDC holds the scan flops' SE pins and the reset bypass, not the scan ports (runs/shift-mode.rst) | release 1.2's database | sign-off's figures unchanged; registers timed in shift with the kit's Liberty 1,147 to 13,293 of 13,293; shift models' clock-to-output arcs 32 to 284 |
 
 Every figure below comes from run release-1.2 (commit 10a4f4d); runs/release-1.2.rst sets them against
 release 1.1's. Figures that rest on the typical-only SRAM views are estimates.
@@ -99,11 +108,12 @@ package is installed from a registry.
 | command | what it does |
 |---|---|
 | `make ci` (`.ci/run`, which runs it with `make -j2`) | the test command: the lock, design, bench, coverage and mutant checks, the proofs, the interpolator's column-entry sweep, the four-state reset simulation with its bad case, and beside them synthesis through placement with the chains stitched, `signoff run --early` on the placed database, the floorplan and scan target check with its bad case, and the spare-cell check on the placed database with its two bad copies |
-| `make signoff` | the block to GDS, then the whole `signoff run --record` and the project's own checks (layout, spare cells, clock report, ECO stage and its routing audit, floorplan, scan shift, proofs, column-entry sweep, four-state reset), each with its bad case; it takes hours and runs outside CI |
+| `make signoff` | the block to GDS, then the whole `signoff run --record` and the project's own checks (layout, spare cells, clock report, timed registers in both modes, ECO stage and its routing audit, floorplan, scan shift, proofs, column-entry sweep, four-state reset), each with its bad case; it takes hours and runs outside CI |
 | `make views`, `make test-views` | the hand-off views from the final database into `build/views`, and their check on bad copies |
 | `make bench`, `make formal`, `make vinterp-entry` | the bench alone (`signoff run --only design,bench`), the proofs alone, the column-entry sweep alone |
 | `make place`, `make grt`, `make gds` | the flow into `build/flow`, to placement, global route or GDS |
 | `make check-spares`, `make test-check-spares` | the spare cells on the final database (`FXE_CHECK_ODB=` for another): count by kind, ties, open outputs, no clock or chain, dont_touch, Vt and the largest distance from a row to a module, then two bad copies |
+| `make check-mode-clocks`, `make test-check-mode-clocks` | with the kit's Liberty, every register on a clock has a timed pin in `func` and in `shift` (`MODES_ODB=` for another database); the bad case is the shift SDC that held the scan ports |
 | `make check-layout`, `make clock-report`, `make scan-shift`, `make reset-xstate`, `make test-eco`, `make test-eco-route` | one own check on the final database or the RTL; `test-eco` runs the ECO stage on two bad copies of the routed database, and `test-eco-route` the routed repair's audit on three bad inputs |
 | `make route-picture`, `make congestion-picture` | the pictures in runs/ |
 
