@@ -113,6 +113,8 @@ ci: ci-rtl ci-flow
 
 ci-rtl:
 	$(MAKE) function
+	$(MAKE) eco-function
+	$(MAKE) eco-mutants
 	$(MAKE) formal
 	$(MAKE) vinterp-entry
 	$(MAKE) reset-xstate
@@ -266,6 +268,37 @@ test-eco-route:
 
 # CLOCK REPORT
 # Insertion, skew, SRAM leads and hold buffers of a database after the tree, one corner a session:
+# REVISION 1
+# The RTL, model and bench of revision 1 are a patch on a copy, so that rtl/ and tb/ still build release 1.2.
+# build/eco/design.json names the patched files from the project's root, for signoff/fxe_eco1.toml.
+ECO_WORK = $(CURDIR)/build/eco
+ECO_SOURCE = $(ECO_WORK)/src
+
+.PHONY: eco-source eco-function eco-bench eco-mutants
+
+eco-source:
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb design.json $(ECO_SOURCE)/
+	patch -p1 --no-backup-if-mismatch --forward -d $(ECO_SOURCE) < eco/revision1.patch
+	python3 -c 'import json, sys; \
+		design = json.load(open(sys.argv[1])); \
+		prefix = sys.argv[2]; \
+		design["files"] = [prefix + name for name in design["files"]]; \
+		design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+		json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+		$(ECO_SOURCE)/design.json build/eco/src/ $(ECO_WORK)/design.json
+
+eco-function: eco-source
+	signoff run signoff/fxe_eco1.toml --only design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/eco_function
+
+eco-bench: eco-source
+	signoff run signoff/fxe_eco1.toml --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/eco_bench
+
+# Each change to the framing logic must fail a bench run
+eco-mutants: eco-source
+	tests/framing_mutants.sh $(ECO_SOURCE) $(ECO_WORK)/mutants
+
 # MODE CLOCKS
 # With the kit's Liberty, as the flow and the views read it, every register on a clock must have a timed
 # pin in each mode. The bad case is the shift SDC that held scan_en and scan_mode on the ports.

@@ -25,6 +25,10 @@ load from ``group_x_next``. Under the gated clock this holds because every strip
 its first group and any open edge reloads the entries, which was argued and not proven. A copy that
 registers the entries from ``group_x`` fails all 11 bench runs on the new assertion.
 
+Release 1.2's shift SDC added R14 after the release. Revision 1 (plan, Revision 1) was reviewed in one
+round, before its RTL, against its specification and plan and the release RTL that it builds on, which
+added E1 to E11. Its RTL then failed the new ``framing`` run on E1's case, which changed the fix of E1.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 27
@@ -155,3 +159,94 @@ registers the entries from ``group_x`` fails all 11 bench runs on the new assert
      - ``tb/vinterp_entry.sh``: it passes on the RTL (1,152 groups) and must fail on the bad copy
        ``tests/cases/vinterp_entry_clamp_dropped.sh``, with exactly 36 misses at ``group_x`` 124 to 127.
        ``make vinterp-entry`` runs it in CI and in ``make signoff``.
+   * - R14
+     - Release 1.2's shift SDC holds ``scan_en`` and ``scan_mode`` at 1 on the ports, and both reach
+       every ICG's SE. With the kit's Liberty, OpenSTA passes no clock edge through a gate whose SE is
+       held at 1, so 12,146 of the 13,293 registers on a clock have no timed pin in ``shift``, and the
+       shift models carry no arc of ``scan_out[7:0]`` or the pixel stream. Sign-off's own Liberty copy
+       lets the clock pass, so its shift figures covered every register.
+     - moderate
+     - The constant moves to each scan flop's SE pin and to ``scan_mode``'s reset bypass, found by query.
+       The gates' SE is timed as data. Sign-off's figures are unchanged.
+     - ``make check-mode-clocks`` (13,293 of 13,293 in both modes) and its bad case
+       ``tests/cases/shift_constants_on_ports.sdc``; ``check-top`` without the special case for rows
+       that have no path in ``shift`` (runs/shift-mode.rst)
+   * - E1
+     - The frame start clears ``FRAMING_ERROR`` a cycle before the frame-first beats can be accepted, and
+       their mismatch sets it three cycles after, so the two never meet. A snapshot in between shows
+       ``BUSY`` 1 with the bit at 0 for a frame whose first beat is wrong, against "the set wins".
+     - serious
+     - The frame-first beats wait at the ports while the frame starts, so the start loads their framing
+       from the registered port bits in place of a plain clear. The bit is 1 from the frame's second
+       cycle, and the specification says so.
+     - ``framing``: 120 frame starts with a wrong first beat one after another, random gaps, every read
+       held to 1 from the start; the mutants ``start_check_dropped`` and ``start_vector_check_dropped``
+   * - E2
+     - A ``first_pending`` flag cleared by the acceptance itself is already 0 in the cycle that checks
+       the strip's first beat, so every correct strip gives an error and a missing ``tuser[0]`` on beat 0
+       passes.
+     - serious
+     - The flag is cleared by the registered acceptance (``taken``, ``beat_valid``).
+     - ``framing`` (missing and extra ``tuser[0]`` on both streams); every other run, which would fail on
+       the false errors; the mutants ``*_strip_not_rearmed``
+   * - E3
+     - ``armed`` stays 1 through a configuration reset, so a read of ``ID`` held through it drives
+       ``reg_rdata[4]`` while ``reg_ack`` is 0.
+     - moderate
+     - The new read-data terms come through ``read_value`` and keep the register's reset, and the plan's
+       gate terms carry the reset, the read strobe and the address.
+     - ``reset_config`` and ``framing`` (reads held through the configuration reset); equivalence of the
+       layout with the patched RTL
+   * - E4
+     - ``status_capture`` is high in every cycle of a configuration reset, so a capture that won over
+       the reset would show ``FRAMING_ERROR`` 1 with reset values in the other fields.
+     - moderate
+     - The reset wins over the capture, as for the other status fields, and the specification says so.
+     - ``framing``: a configuration reset with the bit set, read in the first cycle after it; the mutant
+       ``config_reset_dropped``
+   * - E5
+     - The port captures' hold is the tight side (minimum input delay 0, leaf up to 44 ps late), and
+       moving a capture to a nearer module makes it worse.
+     - moderate
+     - Hold of a capture is mended with more data delay (a spare buffer or inverter pair, or a farther
+       module) within its setup slack.
+     - revision 1's sign-off timing at SS, TT and FF (runs/release-1.3.rst)
+   * - E6
+     - The capture flops hang on the ``tready`` leaf with up to 30 um of new wire, which can raise the
+       slew at its pins and move the ``tready`` register's arrival.
+     - moderate
+     - The leaf's slew and arrival are read before and after the change.
+     - ``make clock-report`` on both databases; sign-off's ``clocks`` (port skew and clock slew)
+   * - E7
+     - ``make check-spares`` requires every spare to be tied and open, so it fails on any database that
+       uses spares.
+     - moderate
+     - The ECO writes the list of used spares, and the check holds the rest to the spare rules and counts
+       both.
+     - ``make check-spares`` and ``make test-check-spares`` on revision 1's database
+   * - E8
+     - The bit is cleared at the next frame start, about 125 ns after a frame ends, so a poll once per
+       frame misses most errors of a frame's last strip.
+     - minor
+     - No change to the requested behaviour. The specification tells software to clear ``CTRL.ENABLE``
+       and read ``STATUS`` once ``BUSY`` is 0 to see every frame's errors.
+     - none; the behaviour is specified
+   * - E9
+     - A frame with more lines than ``H`` gives no framing error, since the extra beats are held and then
+       discarded while idle.
+     - minor
+     - The specification states the limit.
+     - ``framing``: idle beats with wrong framing leave the bit at 0
+   * - E10
+     - The vector stream's table did not say that ``tuser[0]`` comes with ``tuser[1]``, so a source
+       could send ``2'b10`` on the frame-first beat and get an error on every frame.
+     - minor
+     - The table now gives ``tuser[1]`` (with ``tuser[0]``), as the frame stream's does.
+     - ``framing``: a missing ``tuser[0]`` on the vector stream's frame-first beat sets the bit
+   * - E11
+     - The plan said that no new path starts at a port but the captures, and that every other new path
+       stays in one clock. ``reg_addr``, ``reg_req`` and ``reg_write`` reach the read-data flops, and the
+       held bit crosses to ``cfg_clk``.
+     - minor
+     - The plan names both, under the register port's 2.5 ns budget and the crossings' 889 ps bound.
+     - revision 1's sign-off (``slack``, ``crossings``)

@@ -7,6 +7,10 @@ extrapolated frame leaves on a third. Software programs the frame size and the s
 32-bit request/acknowledge register port on its own clock. This note gives everything that can be seen at
 the ports. The testbench and the reference model are written from it.
 
+Two revisions of the block exist. Revision 0 is release 1.2. Revision 1 adds a framing check on both input
+streams (see Framing check) and reports it in ``STATUS``. Everything else is the same in both, and
+``ID.REVISION`` tells them apart.
+
 Clocks and ports
 ----------------
 
@@ -186,8 +190,10 @@ still splat into cells that the strip's edge pixels use.
      - ``tdata[63:48]``, ignored
    * - twelfth beat of a block row
      - ``tlast``
-   * - first beat of a strip, of a frame
-     - ``tuser[0]``, ``tuser[1]``
+   * - first beat of a strip
+     - ``tuser[0]``
+   * - first beat of a frame
+     - ``tuser[1]`` (with ``tuser[0]``)
 
 Beats of blocks with ``bx < 0`` or ``bx >= W/16`` are accepted and ignored. A block that two strips carry
 must be sent with the same vector and depth both times.
@@ -196,8 +202,10 @@ Pixel stream. The extrapolated frame leaves strip by strip and line by line, 16 
 stream's pixel format, with ``tlast`` on the 16th beat of every line, ``tuser[0]`` on the first beat of every
 strip, ``tuser[1]`` on the first beat of every frame, and unused bits 0.
 
-Inside a frame the block counts beats from the programmed ``S`` and ``H``. It does not check ``tlast`` or
-``tuser[0]`` there, and a ``tuser[1]`` inside a frame is taken as ordinary data.
+Inside a frame the block counts beats from the programmed ``S`` and ``H``, and a ``tuser[1]`` inside a
+frame is taken as ordinary data. Revision 0 does not check ``tlast`` or ``tuser[0]``. Revision 1 checks
+them (see Framing check), and still counts from ``S`` and ``H``, so no output pixel depends on them in
+either revision.
 
 Frame start
 -----------
@@ -215,6 +223,48 @@ the same frame.
 
 The frame ends when its last pixel beat has been accepted, and the block is idle again from the next cycle. The first beat of
 the next frame is accepted no earlier than the cycle after that.
+
+Framing check
+-------------
+
+Revision 1 compares the ``tlast`` and ``tuser[0]`` of every beat accepted inside a frame with the
+position that the block counts from ``S`` and ``H``. A beat is inside a frame from its stream's
+frame-first beat, which is checked too, to the frame's last beat on that stream. Beats that the block
+discards while idle are not checked, and ``tuser[1]`` is never checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - ``tlast`` expected on
+     - ``tuser[0]`` expected on
+   * - frame
+     - beat 19 of every line (the 20th)
+     - beat 0 of line 0 of every strip
+   * - vector
+     - beat 11 of every block row (the 12th)
+     - beat 0 of block row 0 of every strip
+
+A beat whose ``tlast`` or ``tuser[0]`` differs from the expected value is a framing error, whether the bit
+is missing, extra, early or late. It sets ``STATUS.FRAMING_ERROR`` in the core in the third ``clk`` cycle
+after the beat's acceptance. The bit holds until the next frame start, where it is cleared in the frame's
+first cycle (the cycle in which ``BUSY`` rises). The frame-first beats wait at the ports in that cycle and
+are checked there: an error on either of them meets the clear, and the set wins, so the bit is 1 from the
+frame's second cycle. Where the core reset and a set fall in one cycle, the reset wins.
+
+The check sees only beats that the block accepts inside a frame. A frame that carries more lines or block
+rows than ``H`` gives no framing error, because the block holds the extra beats at the port and discards
+them once it is idle again. The bit is cleared at the next frame start, so software that polls once per
+frame can miss an error of the frame's last strip. To see every frame's errors, software clears
+``CTRL.ENABLE`` and reads ``STATUS`` once ``BUSY`` is 0, before it lets the next frame start.
+
+The core's bit reaches ``STATUS`` through the status crossing, in the same snapshot as ``BUSY``,
+``STRIP``, ``LINE`` and ``FRAMES``. Every snapshot taken after a frame's end therefore shows that frame's
+framing errors, until the next frame start clears them. A snapshot taken in the first cycle of a frame
+shows ``BUSY`` at 1 with the bit of the frame before. A core reset clears the core's bit, and
+``STATUS`` keeps its old value until the core's next status transfer. A configuration reset clears
+``STATUS``, ``FRAMING_ERROR`` included, and leaves the core's bit, which the next status transfer brings
+back. The reset wins over a status capture in the same cycle.
 
 Throughput and interleave
 -------------------------
@@ -342,8 +392,9 @@ recognized only after ``reg_req`` has been sampled low. Addresses are word addre
    * - 0x00
      - ``ID``
      - RO
-     - ``LANES``
-     - 3:0 ``LANES``, the number of gather lanes; other bits 0
+     - ``LANES``, ``REVISION``
+     - 3:0 ``LANES``, the number of gather lanes; 7:4 ``REVISION``, 0 in revision 0 and 1 in revision 1;
+       other bits 0
    * - 0x01
      - ``CTRL``
      - RW
@@ -368,7 +419,8 @@ recognized only after ``reg_req`` has been sampled low. Addresses are word addre
      - ``STATUS``
      - RO
      - 0
-     - 0 ``BUSY``, 1 ``CONFIG_ERROR``, 12:8 ``STRIP``, 27:16 ``LINE``
+     - 0 ``BUSY``, 1 ``CONFIG_ERROR``, 2 ``FRAMING_ERROR`` (revision 1, 0 in revision 0), 12:8 ``STRIP``,
+       27:16 ``LINE``
    * - 0x06
      - ``FRAMES``
      - RO
@@ -382,8 +434,9 @@ acknowledged and do nothing, and reads of unmapped addresses return 0.
 is above 16. It is computed in the configuration domain from the registers as they stand.
 
 ``BUSY`` is 1 from a frame's start to the cycle after the acceptance of its last pixel beat. ``STRIP`` and ``LINE`` give the
-strip and line of the next pixel beat to leave while busy. ``BUSY``, ``STRIP``, ``LINE`` and ``FRAMES``
-come from the core through the status crossing. Each read returns one consistent core snapshot, taken at
+strip and line of the next pixel beat to leave while busy. ``FRAMING_ERROR`` is described under Framing
+check. ``BUSY``, ``FRAMING_ERROR``, ``STRIP``, ``LINE`` and ``FRAMES`` come from the core through the status
+crossing. Each read returns one consistent core snapshot, taken at
 most 100 ns before the ack while both clocks run.
 
 Registers written while a frame runs take effect at the next frame start. The order between a write and
@@ -407,7 +460,7 @@ asserted alone or with the other, at any time, with both clocks running.
    * - ``rst_n``
      - 64 ``clk`` cycles
      - every pipeline, counter, stream and handshake of the core, the held configuration (to the registers'
-       reset values), the status source, the frame count and the output FIFO
+       reset values), the status source, the frame count, the framing error bit and the output FIFO
      - the configuration registers, and ``STATUS`` and ``FRAMES`` until the core's next status transfer
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles
@@ -456,3 +509,8 @@ Where requests meet
      - gather issue stops; no result is lost
    * - frame-first beat on one stream only
      - held until the other stream also holds one
+   * - framing error on a frame-first beat (revision 1)
+     - the set and the frame start's clear meet in the frame's first cycle, and the set wins:
+       ``FRAMING_ERROR`` is 1 from the frame's second cycle
+   * - framing error and a status transfer near the same cycle (revision 1)
+     - the snapshot has the bit from before or after the set, and every later snapshot has it set

@@ -432,6 +432,87 @@ incremental global route, the touched nets' wires removed, detailed route, fill,
 touches M1 to M7 and their vias only. The cells, wells, implants and the supply on M8 and M9 stay as they
 are, and every other net keeps its wires.
 
+Revision 1: framing check on the spares
+---------------------------------------
+
+Revision 1 adds the framing check of the interface note (Framing check) to release 1.2's layout as a
+metal-only change. rtl/, tb/ and the flow stay as release 1.2 has them, so that ``make`` still rebuilds its
+database. The RTL, model and testbench changes are a patch in eco/ that ``make eco`` applies to a copy, and
+the layout change is a script on the rebuilt final database that uses spare cells and wires only.
+
+Logic. Every check compares a registered copy of the port bits with the position of the beat that was
+taken in the cycle before. The only new paths from ports are the captures themselves and the register
+port's ``reg_req``, ``reg_write`` and ``reg_addr`` into the two read-data flops, inside the port's 2.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - unit, clock
+     - next value
+   * - ``last_seen``, ``first_seen``
+     - frame and vector input, ``clk``
+     - the stream's ``tlast`` and ``tuser[0]``, every cycle
+   * - ``first_pending``
+     - frame and vector input, ``clk``
+     - set by the strip start, cleared by the registered acceptance (``taken``, ``beat_valid``), so it is
+       still 1 in the cycle that checks the strip's first beat
+   * - ``framing_mismatch``
+     - frame and vector input, ``clk``
+     - a beat was taken in the cycle before, and ``last_seen`` or ``first_seen`` differs from its position
+   * - ``framing_error``
+     - sequencer, ``clk``
+     - set by either mismatch; at the frame start, loaded with the framing of the frame-first beats that
+       wait at the ports (the set wins); cleared by the core reset (the reset wins)
+   * - ``held_framing_error``
+     - status crossing, ``clk``
+     - loaded with the other held status words
+   * - ``framing_error``
+     - register file, ``cfg_clk``
+     - loaded at the status capture, cleared by the configuration reset (the reset wins)
+
+The frame input takes the position from its stored beat and line, which lag the transfer by one cycle, and
+the vector input from its stage-1 registers, which hold the column and row-end of the taken beat. A
+mismatch is therefore registered two cycles after the beat's acceptance and sets ``framing_error`` in the
+third. The frame start comes a cycle before the frame-first beats can be accepted, while both wait at the
+ports and their ``last_seen`` and ``first_seen`` are already known, so the start loads their framing in
+place of a plain clear, and their own mismatches follow. The read data gains ``REVISION`` and ``FRAMING_ERROR`` as one more term of the two
+read-data flops' inputs (bits 4 and 2). Each term carries the configuration reset, the read strobe and the
+address decode, because ``armed`` stays 1 through that reset and a held read request would otherwise
+drive the bit while ``reg_ack`` is 0.
+
+Size. About 40 spare gates, 11 spare flops and no strong buffer before timing repair. The flops come from
+modules beside their units: the port captures from the two modules nearest the stream pins on the west
+edge, and the register-file and crossing flops from the modules near ``u_regs`` and ``u_cdc``. Each gate
+is taken from the nearest module that still has one of its kind, and a gate kind that runs out is built
+from the AOI22, OAI22 or AO22 with an input tied.
+
+Clocks and scan. A used flop's clock comes from the leaf net that clocks a register of the same unit and
+gate, so it has that register's latency. The four port captures take the leaf of the stream's
+``tready`` register, which keeps them inside the port-register window (5% of the period from the mean) at
+SS and FF. The leaf gains up to 30 um of wire and two clock pins, so the slew at its pins and the
+``tready`` register's arrival are read before and after the change (``make clock-report``). Every used flop
+joins a chain of its domain: its ``SE`` goes to the scan enable net of the leaf's registers, it takes the
+``SI`` of a flop beside it, and that flop's ``SI`` takes its output. The ECO script writes the list of
+used spares, and ``make check-spares`` holds the rest to the spare rules and counts both.
+
+Timing. The port captures have the stream's 445 ps input budget and one wire to the module, about 30 ps
+at the full 30 um reach, and more than 250 ps of setup slack. Their hold is the tighter side: the input's
+minimum delay is 0 from the mean arrival, and the leaf may lie up to 44 ps after it. A capture that misses
+hold gets more data delay from a spare buffer or inverter pair, or a farther module, within its setup
+slack. The bit from ``held_framing_error`` to the register file crosses to ``cfg_clk`` under the 889 ps
+bound of the existing crossings, like the other held status words. Every other new path is between
+registers of one clock and has at least 700 ps at SS, against about 100 ps for four spare gates and two
+module-to-module wires.
+
+Routing and masks. Nets change where a spare's input leaves its tie net, where a new output gets loads,
+at the two read-data flops' inputs, on the clock leaves and scan enables that gain a flop, and on the
+chain links that are cut, about 120 nets in all; the change's goal allows 150. Those nets lose their
+wires and are routed again, incrementally, and every other net keeps its wires. The cells, the fill,
+M8, M9 and their vias stay as they are, which the ``[frozen]`` check of the change's own sign-off
+configuration holds. The router may use M1 to M7, so the metal and via masks that change are those that
+the rerouted nets cross, and the record lists them with the reason for each.
+
 Internal interfaces
 -------------------
 

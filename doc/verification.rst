@@ -44,6 +44,42 @@ Runs
      - both resets together at their minimum lengths from random traffic, with first beats and a request
        waiting, and while idle
 
+Revision 1 (``make eco-source``) adds the ``framing`` run to the patched bench, which then has 12 runs
+and checks ``ID.REVISION`` and ``STATUS.FRAMING_ERROR`` in every read of every run. The model gives the
+``tlast`` and ``tuser[0]`` that each beat of a frame must carry, and the bench compares every beat that it
+sends inside a frame with it, so it knows when a fault is due.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``framing`` case (both streams unless noted)
+     - checked
+   * - early, late and missing ``tlast``; missing and extra ``tuser[0]``; each on a frame-first beat too
+     - ``FRAMING_ERROR`` 0 before the fault and 1 in every read from 3 cycles plus 100 ns after it, while
+       busy and while idle; pixels bit-exact
+   * - a frame without faults after one with a fault
+     - the bit 0 from that frame's start
+   * - 120 frame starts with a wrong first beat, one after another, random gaps
+     - the bit 1 in every read from the frame's start (E1)
+   * - ``tuser[1]`` inside a frame; idle beats with wrong framing
+     - no error and no frame start; discarded beats are not checked
+   * - core reset in mid-frame with the bit set
+     - ``STATUS`` keeps the old snapshot until the next transfer, ``ID`` and ``STATUS`` in the first cycle
+       after the reset, 0 within 100 ns
+   * - configuration reset with the bit set, in mid-frame and idle
+     - 0 or the core's bit in the first read after it, 1 again 150 ns later, ``ID`` in the first cycle
+   * - frame-first beats held on one stream, then on both with ``ENABLE`` 0
+     - the bit holds until the frame starts
+
+``tests/framing_mutants.sh`` (``make eco-mutants``) builds the patched bench once for each of 18 small
+changes to the new logic (a comparison flipped, a term or qualifier dropped, the strip flag not set
+again, the start's check dropped, the clear moved to the frame end, a reset or a load dropped, the status
+bit moved, the revision set to 0) and fails unless a run fails on each. All 18 are caught, 10 of them by
+``framing`` alone. Swapping the priority of the set and the start's load is not among them. A mismatch in the
+frame start's cycle would need a beat taken two cycles before, while the sequencer was still fetching,
+so the swap cannot change any output; this is argued from the sequencing and not proven. With the release RTL, the patched bench fails every run on ``ID`` and
+``framing`` on nearly every check, and the existing runs give the release's cycle counts.
+
 The 11 runs take about 9 s of simulation together. Four RTL assertions stand beside them: the 7-cycle
 gather bound in ``fxe_gather``, the depth-test bypass of back-to-back splats in ``fxe_splat``, and two in
 ``fxe_vinterp``. One checks that no group comes in the cycle after ``group_y`` changes, which the
