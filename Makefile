@@ -299,6 +299,54 @@ eco-bench: eco-source
 eco-mutants: eco-source
 	tests/framing_mutants.sh $(ECO_SOURCE) $(ECO_WORK)/mutants
 
+# The layout change: the patched RTL synthesized as flow variant eco1, for equivalence, then the change
+# table mapped onto release 1.2's spares in its final database and the changed nets routed with every
+# other net held. The stage stops with FLW-1023 and lists the pin in eco_clear.txt on DRT-1231, and runs
+# again while the list grows, as the release's ECO stage does.
+ECO_VARIANT = eco1
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/fxe/$(ECO_VARIANT)
+ECO_ODB = $(ECO_RESULTS)/6_final.odb
+ECO_CLEAR_LIST = $(FLOW_WORK)/objects/asap7/fxe/$(ECO_VARIANT)/eco_clear.txt
+ECO_FLOW = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+# Revision 1 needs M5 for the pin of vec_tuser[0] (eco/route.tcl)
+ECO_TOP_LAYER = M5
+
+.PHONY: eco eco-synth eco-route check-spares-eco scan-shift-eco eco-signoff
+
+eco-synth: eco-source
+	$(ECO_FLOW) synth VERILOG_FILES="$$(python3 -c 'import json, sys; \
+		print(*[sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["files"]])' \
+		$(ECO_SOURCE)/design.json $(ECO_SOURCE))"
+
+eco-route: $(FINAL_ODB)
+	mkdir -p $(ECO_RESULTS)
+	cp $(FINAL_ODB) $(ECO_RESULTS)/eco_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
+	rm -f $(ECO_CLEAR_LIST)
+	last=0; \
+	for attempt in 1 2 3 4; do \
+		$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=eco_route \
+			ECO_TABLES=$(CURDIR)/eco/revision1.tcl ECO_TOP_LAYER=$(ECO_TOP_LAYER) && exit 0; \
+		count=$$(cat $(ECO_CLEAR_LIST) 2>/dev/null | wc -l); \
+		if [ $$attempt -eq 4 ] || [ $$count -le $$last ]; then exit 1; fi; \
+		last=$$count; \
+		echo "eco-route: $$count pins without access point listed; the stage runs again"; \
+	done
+
+eco: eco-synth eco-route
+	$(ECO_FLOW) do-6_report do-gds
+
+check-spares-eco:
+	$(MAKE) check-spares FXE_CHECK_ODB=$(ECO_ODB)
+	$(MAKE) test-check-spares FXE_CHECK_ODB=$(ECO_ODB)
+
+scan-shift-eco:
+	$(MAKE) scan-shift SCAN_ODB=$(ECO_ODB) SCAN_WORK=$(ECO_WORK)/scan
+	$(MAKE) test-scan-shift SCAN_ODB=$(ECO_ODB) SCAN_WORK=$(ECO_WORK)/scan
+
+eco-signoff:
+	signoff run signoff/fxe_eco1.toml -j $(SIGNOFF_CORES) --out build/signoff/eco1
+
 # MODE CLOCKS
 # With the kit's Liberty, as the flow and the views read it, every register on a clock must have a timed
 # pin in each mode. The bad case is the shift SDC that held scan_en and scan_mode on the ports.

@@ -481,26 +481,30 @@ read-data flops' inputs (bits 4 and 2). Each term carries the configuration rese
 address decode, because ``armed`` stays 1 through that reset and a held read request would otherwise
 drive the bit while ``reg_ack`` is 0.
 
-Size. About 40 spare gates, 11 spare flops and no strong buffer before timing repair. The flops come from
-modules beside their units: the port captures from the two modules nearest the stream pins on the west
-edge, and the register-file and crossing flops from the modules near ``u_regs`` and ``u_cdc``. Each gate
-is taken from the nearest module that still has one of its kind, and a gate kind that runs out is built
-from the AOI22, OAI22 or AO22 with an input tied.
+Size. About 40 spare gates and 11 spare flops for the logic, and a buffer and two inverter pairs in
+front of each of the four port captures for hold (below). ``eco/revision1.tcl`` is the change table: each
+new cell by its kind and the signal on each input, written over release 1.2's driver pins, and each
+existing pin that moves to a new signal. ``eco/map.tcl`` gives each cell, in table order, the free spare
+of its kind nearest to the pins that it connects, and a flop also counts the register whose clock leaf
+and scan enable it shares. The table is written by hand from the patched RTL, and the equivalence check
+proves the result equal to the patched RTL's synthesis.
 
 Clocks and scan. A used flop's clock comes from the leaf net that clocks a register of the same unit and
-gate, so it has that register's latency. The four port captures take the leaf of the stream's
-``tready`` register, which keeps them inside the port-register window (5% of the period from the mean) at
-SS and FF. The leaf gains up to 30 um of wire and two clock pins, so the slew at its pins and the
-``tready`` register's arrival are read before and after the change (``make clock-report``). Every used flop
-joins a chain of its domain: its ``SE`` goes to the scan enable net of the leaf's registers, it takes the
-``SI`` of a flop beside it, and that flop's ``SI`` takes its output. The ECO script writes the list of
-used spares, and ``make check-spares`` holds the rest to the spare rules and counts both.
+gate, so it has that register's latency. The four port captures take the leaf of the stream's own data
+captures beside the pins (``lb_write_data`` and the vector beat registers), which are port registers too
+and keep them inside the port-register window (5% of the period from the mean) at SS and FF. The frame
+stream's ``tready`` register lies about 160 um from its pins, so its leaf would add a long stub. Every
+used flop joins a chain of its domain: its ``SE`` goes to the scan enable net of the leaf's registers, and
+it is put into the chain just ahead of the nearest chain flop on its leaf. ``make check-spares`` counts a
+spare as used where its output has a reader and an input comes from outside its module's ties, checks
+that a used flop is clocked and chained, and holds the free ones to the spare rules.
 
 Timing. The port captures have the stream's 445 ps input budget and one wire to the module, about 30 ps
 at the full 30 um reach, and more than 250 ps of setup slack. Their hold is the tighter side: the input's
-minimum delay is 0 from the mean arrival, and the leaf may lie up to 44 ps after it. A capture that misses
-hold gets more data delay from a spare buffer or inverter pair, or a farther module, within its setup
-slack. The bit from ``held_framing_error`` to the register file crosses to ``cfg_clk`` under the 889 ps
+minimum delay is 0 from the mean arrival, and the leaves there lie 35 to 45 ps after it. Wired straight
+to its port, a capture missed hold by 51 ps at SS, so each port meets a spare buffer (which sign-off also
+asks for at a port that reaches logic) and then two inverter pairs, within the setup slack. The bit from
+``held_framing_error`` to the register file crosses to ``cfg_clk`` under the 889 ps
 bound of the existing crossings, like the other held status words. Every other new path is between
 registers of one clock and has at least 700 ps at SS, against about 100 ps for four spare gates and two
 module-to-module wires.
@@ -508,10 +512,18 @@ module-to-module wires.
 Routing and masks. Nets change where a spare's input leaves its tie net, where a new output gets loads,
 at the two read-data flops' inputs, on the clock leaves and scan enables that gain a flop, and on the
 chain links that are cut, about 120 nets in all; the change's goal allows 150. Those nets lose their
-wires and are routed again, incrementally, and every other net keeps its wires. The cells, the fill,
-M8, M9 and their vias stay as they are, which the ``[frozen]`` check of the change's own sign-off
-configuration holds. The router may use M1 to M7, so the metal and via masks that change are those that
-the rerouted nets cross, and the record lists them with the reason for each.
+wires and are routed again, and every other net keeps its wires. A plain incremental detailed route
+does not keep them: on a two-gate trial it rerouted nets that the change never touched, took 41 GB and
+13.4 minutes an iteration, and still had 66 violations in its second. ``eco/hold.tcl`` therefore holds
+every other net while the changed ones are routed. Each held net's wires become special wires and its
+guides are set aside, because the router stops on guides of special nets (DRT-0218), and its stored
+access points are cleared, because the router crashes on them. Afterwards each net gets its own wires
+back and is compared with a signature taken before. The changed nets are routed on M2 to M5 only: on M2
+to M4 the router found no path from ``vec_tuser[0]``, whose pin is on M4 at the west edge (DRT-0255).
+The metal and via masks that may change are therefore M1 to M5 and V1 to V4, and M6 to M9 and V5 to
+V8 stay as they are. The cells, the fill, M8, M9 and their vias are held by the ``[frozen]`` check of the
+change's own sign-off configuration (``signoff/fxe_eco1.toml``). ``eco/masks.py`` lists the changed route
+shapes by layer from the two DEFs.
 
 Internal interfaces
 -------------------

@@ -10,6 +10,7 @@ STYLE = {  # kind: colour, dither pattern (0 solid, 1 hollow), frame width
     "region": (0xe08020, 1, 2),
     "pin": (0xd02020, 0, 3),
     "spare": (0x10a040, 0, 2),
+    "used": (0xd000d0, 0, 3),
 }
 
 layout = db.Layout()
@@ -23,6 +24,8 @@ for line in open(shapes):
         x0, y0, x1, y1 = x0 - 0.6, y0 - 0.6, x1 + 0.6, y1 + 0.6
     if kind == "spare":
         x0, y0, x1, y1 = x0 - 1.0, y0 - 1.0, x1 + 1.0, y1 + 1.0
+    if kind == "used":
+        x0, y0, x1, y1 = x0 - 2.5, y0 - 2.5, x1 + 2.5, y1 + 2.5
     top.shapes(layers[kind]).insert(db.DBox(x0, y0, x1, y1))
 
 view = lay.LayoutView()

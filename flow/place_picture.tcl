@@ -1,5 +1,5 @@
 # Writes the outlines of a placed design for flow/place_picture.py, one shape a line in microns:
-# KIND x0 y0 x1 y1, with KIND row, cell, spare, macro, region or pin. With PICTURE_SPARES set, the
+# KIND x0 y0 x1 y1, with KIND row, cell, spare, used (a spare in use), macro, region or pin. With PICTURE_SPARES set, the
 # other cells are left out.
 read_db $::env(PICTURE_ODB)
 set block [ord::get_db_block]
@@ -20,7 +20,15 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         write_box $out macro [$inst getBBox]
     } elseif {[string match spare_m* [$inst getName]]} {
-        write_box $out spare [$inst getBBox]
+        # A spare gate or flop whose output reaches another pin is in use; ties always drive their module
+        set kind spare
+        foreach iterm [expr {[string match TIE* [[$inst getMaster] getName]] ? {} : [$inst getITerms]}] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                set kind used
+            }
+        }
+        write_box $out $kind [$inst getBBox]
     } elseif {$logic} {
         write_box $out cell [$inst getBBox]
     }

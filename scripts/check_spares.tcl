@@ -167,12 +167,98 @@ foreach inst $spares {
     }
 }
 
+# USED AND FREE
+# A metal-only change uses a spare when the spare's output has a reader and at least one of its inputs
+# comes from outside the module's ties. A spare that drives logic from its ties alone stays free and
+# fails the free spares' items.
+proc readers {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return {} }
+    set found {}
+    foreach other [$net getITerms] {
+        if {[pin_name $other] ne [pin_name $iterm]} { lappend found $other }
+    }
+    foreach port [$net getBTerms] { lappend found "port [$port getName]" }
+    return $found
+}
+
+set free_spares {}
+set used_spares {}
+foreach inst $spares {
+    set name [$inst getName]
+    set driven 0
+    set fed 0
+    if {$role_of($name) ni {tiehi tielo}} {
+        foreach iterm [signal_pins $inst OUTPUT] {
+            if {[llength [readers $iterm]]} { set driven 1 }
+        }
+        foreach iterm [signal_pins $inst INPUT] {
+            if {[$iterm getNet] ne "NULL" && ![info exists tie_net([[$iterm getNet] getName])]} { set fed 1 }
+        }
+    }
+    if {$driven && $fed} {
+        lappend used_spares $inst
+    } else {
+        lappend free_spares $inst
+    }
+}
+
+# USED SPARES
+# Count by kind and module. Each used flop is clocked, has the scan enable of functional flops, and sits
+# in a chain: its scan input comes from a flop and its output feeds the next flop's scan input.
+check "used spares" {
+    set faults {}
+    set counts [dict create]
+    foreach inst $used_spares {
+        set name [$inst getName]
+        dict lappend counts $function_of($name) $module_of($name)
+        foreach iterm [signal_pins $inst INPUT] {
+            if {[$iterm getNet] eq "NULL"} { lappend faults "[pin_name $iterm] is open" }
+        }
+        if {$role_of($name) ne "flop"} continue
+        set nets [dict create]
+        foreach pin {CLK SE SI QN} {
+            set iterm [$inst findITerm $pin]
+            set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+            if {$net eq "NULL" || [info exists tie_net([$net getName])]} {
+                lappend faults "$name/$pin is [expr {$net eq "NULL" ? "open" : "on a tie"}]"
+                continue
+            }
+            dict set nets $pin $net
+        }
+        if {[dict size $nets] < 4} continue
+        set functional 0
+        foreach other [[dict get $nets SE] getITerms] {
+            if {[[$other getMTerm] getName] eq "SE" && ![info exists module_of([[$other getInst] getName])]} { incr functional }
+        }
+        if {!$functional} { lappend faults "$name/SE is on no functional flop's scan enable" }
+        set source NULL
+        foreach other [[dict get $nets SI] getITerms] {
+            if {[$other isOutputSignal]} { set source [$other getInst] }
+        }
+        if {$source eq "NULL" || ![[$source getMaster] isSequential]} {
+            lappend faults "$name/SI comes from no flop"
+        }
+        set next 0
+        foreach other [readers [$inst findITerm QN]] {
+            if {![string match "port *" $other] && [[$other getMTerm] getName] eq "SI"} { incr next }
+        }
+        if {$next != 1} { lappend faults "$name/QN feeds $next scan inputs, not one" }
+    }
+    set figure [expr {[llength $used_spares] ? "[llength $used_spares] used, [llength $free_spares] free" : "no spare is used"}]
+    dict for {function homes} $counts {
+        append figure ", $function [llength $homes] ([join [lsort -unique $homes] { }])"
+    }
+    item "used spares" [expr {![llength $faults]}] \
+        [expr {[llength $faults] ? "[counted [llength $faults] fault]: [summary $faults]" : $figure}]
+}
+
 # INPUTS ON TIES
 # Gate inputs go to the module's TIEHI, flop inputs to its TIELO
 check "inputs on ties" {
     set faults {}
     set pins 0
-    foreach inst $spares {
+    foreach inst $free_spares {
         set name [$inst getName]
         set module $module_of($name)
         set polarity [expr {$role_of($name) eq "flop" ? "tielo" : "tiehi"}]
@@ -205,7 +291,7 @@ check "outputs unread" {
     set faults {}
     set open 0
     set unloaded 0
-    foreach inst $spares {
+    foreach inst $free_spares {
         if {$role_of([$inst getName]) in {tiehi tielo}} continue
         foreach iterm [signal_pins $inst OUTPUT] {
             set net [$iterm getNet]
@@ -249,7 +335,7 @@ check "outputs unread" {
 check "clock and scan" {
     set faults {}
     set flops 0
-    foreach inst $spares {
+    foreach inst $free_spares {
         set name [$inst getName]
         if {$role_of($name) ne "flop"} continue
         incr flops
@@ -263,7 +349,7 @@ check "clock and scan" {
         }
     }
     set nets [dict create]
-    foreach inst $spares {
+    foreach inst $free_spares {
         foreach iterm [$inst getITerms] {
             if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
             dict set nets [[$iterm getNet] getName] 1
@@ -383,6 +469,7 @@ check "distance to module" {
     foreach module [lsort [dict keys $modules]] {
         set cells {}
         foreach inst [dict get $modules $module] {
+            if {$inst in $used_spares} continue
             if {![$inst isPlaced]} {
                 lappend unplaced [$inst getName]
                 continue

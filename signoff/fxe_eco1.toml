@@ -96,8 +96,8 @@ reason = "the configuration reset enters its two-flop synchronizer, whose output
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc.held_strip", "u_cdc.held_line", "u_cdc.held_frames", "u_cdc.held_busy", "u_cdc.held_framing_error"]
-reason = "status words held in clk from the raise of status_request until its acknowledge; the register side loads them when its synchronized copy of status_request rises"
+from = ["u_cdc.held_strip", "u_cdc.held_line", "u_cdc.held_frames", "u_cdc.held_busy", "eco_held_framing_error"]
+reason = "status words held in clk from the raise of status_request until its acknowledge; the register side loads them when its synchronized copy of status_request rises. The held framing bit is a spare flop in the layout and goes by its net, eco_held_framing_error"
 
 [[crossing]]
 scheme = "qualified"
