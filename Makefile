@@ -55,7 +55,8 @@ gds: route
 	$(ORFS) finish
 
 # SIGN-OFF
-# Rebuilds the block to GDS from the committed files, then runs the sign-off and the project's own checks.
+# Rebuilds the block to GDS from the committed files, then runs the sign-off and the project's own checks,
+# then builds revision 1 on that database and signs it off with its own checks.
 # Every step runs, and the target fails if any of them failed.
 signoff: gds
 	status=0; \
@@ -78,6 +79,13 @@ signoff: gds
 	$(MAKE) reset-xstate || status=1; \
 	$(MAKE) reset-xstate-netlist || status=1; \
 	$(MAKE) test-reset-xstate || status=1; \
+	$(MAKE) eco || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) check-spares-eco || status=1; \
+	$(MAKE) scan-shift-eco || status=1; \
+	$(MAKE) check-mode-clocks MODES_ODB=$(ECO_ODB) || status=1; \
+	$(MAKE) clock-report CLOCK_ODB=$(ECO_ODB) || status=1; \
+	$(MAKE) eco-mutants || status=1; \
 	exit $$status
 
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
@@ -345,7 +353,7 @@ scan-shift-eco:
 	$(MAKE) test-scan-shift SCAN_ODB=$(ECO_ODB) SCAN_WORK=$(ECO_WORK)/scan
 
 eco-signoff:
-	signoff run signoff/fxe_eco1.toml -j $(SIGNOFF_CORES) --out build/signoff/eco1
+	signoff run signoff/fxe_eco1.toml -j $(SIGNOFF_CORES) --record --out build/signoff/eco1
 
 # MODE CLOCKS
 # With the kit's Liberty, as the flow and the views read it, every register on a clock must have a timed

@@ -239,11 +239,18 @@ chain, and the gates, ties and tie nets are dont_touch. The netlists ``fxe.v`` a
 include them, and the timing models and SDC do not see them.
 
 A metal-only change connects a spare's inputs to their signals in place of the tie net and its output to
-the loads, on the final database in a flow variant of its own: incremental global route, the touched
-nets' wires removed, detailed route, fill, GDS and sign-off again. It touches M1 to M7 and their vias only
-and keeps the base layers (wells, implants, diffusion, gate and the cells' own layers), the supply on M8
-and M9, and the wires of every other net. ``make check-spares`` then lists each used spare among its
-faults, since its inputs are off the tie and its output is read.
+the loads, on the final database in a flow variant of its own, and routes the changed nets while every
+other net keeps its wires (``make eco``). It keeps the base layers (wells, implants, diffusion, gate and
+the cells' own layers), the supply on M8 and M9, and the wires of every other net. ``make check-spares``
+counts a spare as used where its output is read and an input comes from outside its module's ties, and
+holds the rest to the spare rules.
+
+Release 1.3 is the first such change: revision 1's framing check (``interface.rst``, Framing check) on 66
+spares (11 flops, 55 gates) along the west and south edges, with 1,054 spares left. It reads
+``frame_tlast``, ``frame_tuser[0]``, ``vec_tlast`` and ``vec_tuser[0]``, which revision 0 left unread,
+through a spare buffer each, and changes the masks V1 to V4 and M2 to M5 only (runs/release-1.3.rst). Its
+views have the same ports and pins as release 1.2's. The used flops are in the chains, which now hold
+13,294 flops, and ``ID.REVISION`` reads 1.
 
 Views
 -----
@@ -411,57 +418,73 @@ and the SRAMs' share of the workload power rest on these views, so those figures
 Figures
 -------
 
-These figures come from release 1.2 (runs/release-1.2.rst, commit 10a4f4d), whose final database the views
-of the release are made from, and release 1.1 (runs/release-1.1.rst, commit 1858955) beside them. Sign-off
-passed on both.
+These figures come from release 1.3 (runs/release-1.3.rst), release 1.2 (runs/release-1.2.rst, commit
+10a4f4d), whose final database release 1.3 is made from, and release 1.1 (runs/release-1.1.rst, commit
+1858955). Sign-off passed on all three.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
+     - release 1.3
      - release 1.2 (10a4f4d)
      - release 1.1 (1858955)
    * - setup, worst of both modes
+     - +4.9 ps at SS, +127.3 ps at TT, +181.5 ps at FF
      - +4.9 ps at SS, +127.7 ps at TT, +180.6 ps at FF
      - +6.4 ps at SS, +129.7 ps at TT, +171.7 ps at FF
    * - hold, worst of both modes
+     - +8.3 ps at SS, +6.0 ps at TT, +3.8 ps at FF (``frame_tlast`` capture)
      - +9.2 ps at SS, +7.6 ps at TT, +5.4 ps at FF
      - +10.5 ps at SS, +5.2 ps at TT, +1.9 ps at FF
+   * - views against flat timing (check-top), worst at SS and FF
+     - -20.0 / +13.7 ps and -13.0 / +8.8 ps, 1,222 and 1,226 rows
+     - -20.0 / +13.7 ps and -13.0 / +8.8 ps, 1,214 and 1,218 rows
+     -
    * - workload power (estimate)
+     - 100.2 mW
      - 100.2 mW, 55.8 mW of it in the macros
      - 100.1 mW, 55.8 mW of it in the macros
    * - static IR drop (estimate)
      - 2.11%
      - 2.11%
+     - 2.11%
    * - ``clk`` mean insertion at SS and FF, skew at the flops
+     - 433.1 ps and 259.6 ps, 73.7 ps and 75.3 ps
      - 432.9 ps and 259.5 ps, 73.7 ps and 75.6 ps
      - 437.2 ps and 258.5 ps, 71.9 ps and 75.0 ps
    * - port registers from the flop mean at SS and FF (clock report)
+     - +36.7 ps and +42.0 ps, within 44.4 ps
      - +36.9 ps and +42.1 ps, within 44.4 ps
      - +34.0 ps and +38.6 ps, within 44.4 ps
    * - crossbar track use, M2 to M7
+     - not measured
      - 22.6%, 30.3%, 21.7%, 13.3%, 7.9%, 4.2%
      - 22.5%, 30.4%, 21.5%, 13.5%, 8.0%, 4.0%
    * - placed cells, SLVT share
+     - 103,208 with 1,120 spares, 66 of them used, 6.2%
      - 103,208 with 1,120 spares, 6.2%
      - 101,870, 6.3%
    * - utilization over the L, routed
      - 48.4%
+     - 48.4%
      - 48.1%
    * - spare cells, largest distance from a row point to a module
+     - 1,054 free in 80 modules, 25.5 um
      - 1,120 in 80 modules, 25.4 um
      - none
 
 Open items
 ----------
 
-Sign-off passed on release 1.2. Two targets of the plan that it does not judge are missed and stand in
+Sign-off passed on releases 1.2 and 1.3. Two targets of the plan that it does not judge are missed and stand in
 ``signoff/pending`` with their figures.
 
 - ``clk`` insertion and skew at the flops are over the plan's 400 and 60 ps at SS and 250 and 45 ps at FF
   (release 1.2: 432.9 and 73.7 ps at SS, 259.5 and 75.6 ps at FF).
   The budgets of the SDC count from the mean arrival, which the port registers hold within 5% of the
   period.
-- SRAM clock leads are 28.8 to 93.4 ps at SS and -2.3 to 45.4 ps at FF in release 1.2 (32.6 to 100.9 and
+- SRAM clock leads are 29.3 to 94.0 ps at SS and -2.0 to 45.7 ps at FF in release 1.3, 28.8 to 93.4 ps and
+  -2.3 to 45.4 ps in release 1.2 (32.6 to 100.9 and
   12.7 to 49.1 ps in release 1.1), not 30 to 60 ps. Hold passes at every SRAM input in sign-off (worst
   hold of the block +5.4 ps at FF), and none of the 1,392 SRAM inputs has a hold buffer.

@@ -14,7 +14,21 @@ clock tree and RTL freeze is [doc/plan.rst](doc/plan.rst), the review of the pla
 and the notes for the SoC integrator are [doc/integration.rst](doc/integration.rst). Runs and their records
 are in [runs/](runs/).
 
-## Status: signed off (release 1.2)
+## Status: release 1.3 signed off on release 1.2's database; its one-command run is open
+
+Release 1.3 is revision 1 of the block: the framing check of doc/interface.rst (`STATUS.FRAMING_ERROR`,
+`ID.REVISION` 1), added to release 1.2's layout as a metal-only change on 66 of its spare cells
+(runs/release-1.3.rst). `make eco` built it from the final database of release 1.2's release run, and
+`signoff run signoff/fxe_eco1.toml --record` gave **SIGNOFF PASS with 29 checks passed**. Its `[frozen]`
+check finds no cell added, removed, moved or resized, 133 nets rerouted (goal 150), and the base layers,
+M8, M9, V7 and V8 unchanged; eight masks changed (V1 to V4, M2 to M5). The layout is proved equal to the
+patched RTL, and setup and hold are met in both modes at SS, TT and FF. The project's own checks passed
+on its database (spare cells, scan shift through all nine chains, timed registers in both modes, the 18
+mutants of the new logic), except the clock report's SRAM lead, as in release 1.2. The RTL, model and
+bench of revision 1 are the patch `eco/revision1.patch`, so rtl/ and tb/ still build release 1.2. One
+`make signoff` that rebuilds release 1.2 and then builds and signs off release 1.3 from a clean checkout
+has not run (about 4.5 hours), and stands in signoff/pending, so release 1.3 is not signed off from a
+clean checkout.
 
 Release 1.2 is the block that `make signoff` built as one command from a clean clone of commit 10a4f4d
 (runs/release-1.2.rst). It gave **SIGNOFF PASS with 28 checks passed**: setup and hold met in both modes
@@ -53,31 +67,33 @@ Changes after release 1.0 (doc/plan.rst):
 | a DRT-1231 stop in the ECO stage lists its pins and the stage runs again with their nets cleared (f28243c) | release 1.2 | one stop on one pin, then 0 violations |
 | shift SDC holds the scan flops' SE pins and the reset bypass, not the scan ports (runs/shift-mode.rst) | release 1.2's database | sign-off's figures unchanged; registers timed in shift with the kit's Liberty 1,147 to 13,293 of 13,293; shift models' clock-to-output arcs 32 to 284 |
 
-Every figure below comes from run release-1.2 (commit 10a4f4d); runs/release-1.2.rst sets them against
-release 1.1's. Figures that rest on the typical-only SRAM views are estimates.
+Every figure below comes from run release-1.3 (runs/release-1.3.rst, which sets them against release
+1.2's); the crossbar track report is release 1.2's, since the change kept every wire there. Figures that
+rest on the typical-only SRAM views are estimates.
 
 | target | limit | measured | status |
 |---|---|---|---|
-| output bit-exact against the reference model | every run | 11 of 11 runs, on the RTL and both netlists | met |
+| output bit-exact against the reference model | every run | 12 of 12 runs, on the RTL and both netlists | met |
 | cycles per strip line (workload, 256 lines) | at most 40 | 36.21 | met |
 | line and branch coverage | 90% each | 100% and 100%, five points excluded with reasons | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (5 survivors, doc/verification.rst) | met |
-| setup, both modes, every corner | 0 | +4.9 ps at SS in func; +127.7 ps TT, +180.6 ps FF; +319.3 ps in shift | met |
-| hold, both modes, every corner | 0 | +9.2 ps at SS, +7.6 ps at TT, +5.4 ps at FF | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20; 18 of 18 of the new logic (doc/verification.rst) | met |
+| setup, both modes, every corner | 0 | +4.9 ps at SS in func; +127.3 ps TT, +181.5 ps FF; +303.9 ps in shift | met |
+| hold, both modes, every corner | 0 | +8.3 ps at SS, +6.0 ps at TT, +3.8 ps at FF | met |
 | slew | Liberty's 320 ps | no pin over, worst 311.5 ps at SS | met |
-| port registers against the mean arrival | 5% of the period (44.4 ps) | 34.6 ps at SS, 37.6 ps at FF | met |
-| netlist matches the RTL (rtl) | every register | 7 of 7 items | met |
+| port registers against the mean arrival | 5% of the period (44.4 ps) | 34.5 ps at SS, 37.5 ps at FF | met |
+| netlist matches the RTL (rtl) | every register | 7 of 7 items, against the patched RTL | met |
 | equivalence, DRC, LVS, routing | kit deck, no error beyond a stock block's | passed, 0 DRC and 0 router violations | met |
 | die area (outline) | at most 75,846 um2 | 75,845 um2, 275.40 um box with the NE quarter left out | met |
-| placed cells | 100,000 planned | 103,208 with 1,120 spares (96,618 synthesized) | met (size check) |
+| placed cells | 100,000 planned | 103,208 with 1,120 spares, 66 of them used | met (size check) |
 | utilization over the L | 46% at the start | 46.3% at the start, 48.4% routed | met |
 | SLVT share | at most 28% of cells | 6.2% | met |
-| workload power (estimate) | | 100.2 mW, 55.8 mW in the macros | |
+| workload power (estimate) | | 100.2 mW | |
 | static IR drop per rail (estimate) | 3% | 2.11% | met |
-| clock insertion and skew at the flops | 400 and 60 ps at SS, 250 and 45 ps at FF (doc/plan.rst) | 432.9 and 73.7 ps at SS, 259.5 and 75.6 ps at FF | missed after three tries |
-| SRAM clock lead | 30 to 60 ps at SS and FF | 28.8 to 93.4 ps at SS, -2.3 to 45.4 ps at FF | missed after three tries |
-| scan chains | 8 on clk, 1 on cfg_clk | 8 x 1,643-1,644 and 138, all shift | met |
-| spare cells (doc/plan.rst) | about 1% of the cells, a module within 30 um of every row point | 1,120 cells (1.09%) in 80 modules, 25.4 um at most | met |
+| clock insertion and skew at the flops | 400 and 60 ps at SS, 250 and 45 ps at FF (doc/plan.rst) | 433.1 and 73.7 ps at SS, 259.6 and 75.3 ps at FF | missed after three tries |
+| SRAM clock lead | 30 to 60 ps at SS and FF | 29.3 to 94.0 ps at SS, -2.0 to 45.7 ps at FF | missed after three tries |
+| scan chains | 8 on clk, 1 on cfg_clk | 8 x 1,643-1,649 and 139, all shift | met |
+| spare cells (doc/plan.rst) | about 1% of the cells, a module within 30 um of every row point | 1,120 cells (1.09%) in 80 modules, 1,054 free, 25.5 um at most | met |
+| metal-only change (signoff/fxe_eco1.toml) | no cell added, removed, moved or resized; 150 nets rerouted at most; base layers, M8, M9 and their vias kept | 0, 0, 0, 0; 133 nets; kept | met |
 | control outputs known after reset (four-state) | no X | passed on RTL and netlist | met |
 
 The SRAM lead cannot hold the window at both corners with the kit's LVT and SLVT buffers, since the
@@ -108,11 +124,12 @@ GNU patch. `.ci/run` installs patch from Debian where it is missing, and nothing
 | command | what it does |
 |---|---|
 | `make ci` (`.ci/run`, which runs it with `make -j2`) | the test command: the lock, design, bench, coverage and mutant checks, the same for revision 1 with its framing mutants, the proofs, the interpolator's column-entry sweep, the four-state reset simulation with its bad case, and beside them synthesis through placement with the chains stitched, `signoff run --early` on the placed database, the floorplan and scan target check with its bad case, and the spare-cell check on the placed database with its two bad copies |
-| `make signoff` | the block to GDS, then the whole `signoff run --record` and the project's own checks (layout, spare cells, clock report, timed registers in both modes, ECO stage and its routing audit, floorplan, scan shift, proofs, column-entry sweep, four-state reset), each with its bad case; it takes hours and runs outside CI |
+| `make signoff` | the block to GDS, then the whole `signoff run --record` and the project's own checks (layout, spare cells, clock report, timed registers in both modes, ECO stage and its routing audit, floorplan, scan shift, proofs, column-entry sweep, four-state reset), each with its bad case, then release 1.3 on that database with its sign-off and checks; it takes hours and runs outside CI |
 | `make views`, `make test-views` | the hand-off views from the final database into `build/views`, and their check on bad copies |
 | `make bench`, `make formal`, `make vinterp-entry` | the bench alone (`signoff run --only design,bench`), the proofs alone, the column-entry sweep alone |
 | `make place`, `make grt`, `make gds` | the flow into `build/flow`, to placement, global route or GDS |
 | `make check-spares`, `make test-check-spares` | the spare cells on the final database (`FXE_CHECK_ODB=` for another): count by kind, ties, open outputs, no clock or chain, dont_touch, Vt and the largest distance from a row to a module, then two bad copies |
+| `make eco`, `make eco-signoff`, `make check-spares-eco`, `make scan-shift-eco` | release 1.3 on the final database: the patched RTL synthesized as flow variant `eco1`, the change table `eco/revision1.tcl` mapped onto spares and routed with every other net held, then its sign-off (`signoff/fxe_eco1.toml`, with `[frozen]`), spare check and scan shift |
 | `make eco-source`, `make eco-function`, `make eco-mutants` | revision 1 (framing check): the patch `eco/revision1.patch` applied to a copy of rtl/ and tb/ in `build/eco/src`, then its bench, coverage and mutants (`signoff/fxe_eco1.toml`), and the 18 mutants of its new logic |
 | `make check-mode-clocks`, `make test-check-mode-clocks` | with the kit's Liberty, every register on a clock has a timed pin in `func` and in `shift` (`MODES_ODB=` for another database); the bad case is the shift SDC that held the scan ports |
 | `make check-layout`, `make clock-report`, `make scan-shift`, `make reset-xstate`, `make test-eco`, `make test-eco-route` | one own check on the final database or the RTL; `test-eco` runs the ECO stage on two bad copies of the routed database, and `test-eco-route` the routed repair's audit on three bad inputs |
@@ -127,6 +144,7 @@ GNU patch. `.ci/run` installs patch from Debian where it is missing, and nothing
 | 1.0 | a2ffb00 | [runs/release-1.0.rst](runs/release-1.0.rst) | SIGNOFF FAIL (setup -62.7 ps at SS on 21 endpoints) |
 | 1.1 | 1858955 | [runs/release-1.1.rst](runs/release-1.1.rst) | SIGNOFF PASS |
 | 1.2 | 10a4f4d | [runs/release-1.2.rst](runs/release-1.2.rst) | SIGNOFF PASS, and `signoff run --release` on its build SIGNOFF PASS |
+| 1.3 | RELEASE_COMMIT | [runs/release-1.3.rst](runs/release-1.3.rst) | SIGNOFF PASS (signoff/fxe_eco1.toml) on `make eco` from release 1.2's release build; the one-command run from a clean checkout has not run |
 
 A release is the commit that its run built. It stays buildable from that commit, for example
 `git checkout 10a4f4d && make signoff` (about 3.5 hours on 8 cores, with about 42 GB of memory at
