@@ -144,7 +144,7 @@ GNU patch. `.ci/run` installs patch from Debian where it is missing, and nothing
 | 1.0 | a2ffb00 | [runs/release-1.0.rst](runs/release-1.0.rst) | SIGNOFF FAIL (setup -62.7 ps at SS on 21 endpoints) |
 | 1.1 | 1858955 | [runs/release-1.1.rst](runs/release-1.1.rst) | SIGNOFF PASS |
 | 1.2 | 10a4f4d | [runs/release-1.2.rst](runs/release-1.2.rst) | SIGNOFF PASS, and `signoff run --release` on its build SIGNOFF PASS |
-| 1.3 | RELEASE_COMMIT | [runs/release-1.3.rst](runs/release-1.3.rst) | SIGNOFF PASS (signoff/fxe_eco1.toml) on `make eco` from release 1.2's release build; the one-command run from a clean checkout has not run |
+| 1.3 | 58a5d96 | [runs/release-1.3.rst](runs/release-1.3.rst) | SIGNOFF PASS (signoff/fxe_eco1.toml) on `make eco` from release 1.2's release build; the one-command run from a clean checkout has not run |
 
 A release is the commit that its run built. It stays buildable from that commit, for example
 `git checkout 10a4f4d && make signoff` (about 3.5 hours on 8 cores, with about 42 GB of memory at
