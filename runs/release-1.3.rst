@@ -35,6 +35,9 @@ Steps, each as a make target on that build (8 threads for the flow, 12 for sign-
    * - ``make eco-signoff`` (``--record``), third run
      - 23 min
      - SIGNOFF PASS, 29 checks passed; not applicable: antenna, rebuilt, levels, faults, record
+   * - ``signoff run signoff/fxe_eco1.toml --release`` on the same build
+     - 29 min
+     - SIGNOFF PASS, 30 checks passed; ``record`` compared 16 figures with the recorded run
    * - own checks on the ECO database
      - 12 min
      - spares, scan shift, timed registers passed; clock report as release 1.2's

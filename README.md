@@ -19,7 +19,8 @@ are in [runs/](runs/).
 Release 1.3 is revision 1 of the block: the framing check of doc/interface.rst (`STATUS.FRAMING_ERROR`,
 `ID.REVISION` 1), added to release 1.2's layout as a metal-only change on 66 of its spare cells
 (runs/release-1.3.rst). `make eco` built it from the final database of release 1.2's release run, and
-`signoff run signoff/fxe_eco1.toml --record` gave **SIGNOFF PASS with 29 checks passed**. Its `[frozen]`
+`signoff run signoff/fxe_eco1.toml --record` gave **SIGNOFF PASS with 29 checks passed**, and
+`--release` on the same build SIGNOFF PASS with 30. Its `[frozen]`
 check finds no cell added, removed, moved or resized, 133 nets rerouted (goal 150), and the base layers,
 M8, M9, V7 and V8 unchanged; eight masks changed (V1 to V4, M2 to M5). The layout is proved equal to the
 patched RTL, and setup and hold are met in both modes at SS, TT and FF. The project's own checks passed
@@ -144,7 +145,7 @@ GNU patch. `.ci/run` installs patch from Debian where it is missing, and nothing
 | 1.0 | a2ffb00 | [runs/release-1.0.rst](runs/release-1.0.rst) | SIGNOFF FAIL (setup -62.7 ps at SS on 21 endpoints) |
 | 1.1 | 1858955 | [runs/release-1.1.rst](runs/release-1.1.rst) | SIGNOFF PASS |
 | 1.2 | 10a4f4d | [runs/release-1.2.rst](runs/release-1.2.rst) | SIGNOFF PASS, and `signoff run --release` on its build SIGNOFF PASS |
-| 1.3 | 58a5d96 | [runs/release-1.3.rst](runs/release-1.3.rst) | SIGNOFF PASS (signoff/fxe_eco1.toml) on `make eco` from release 1.2's release build; the one-command run from a clean checkout has not run |
+| 1.3 | 58a5d96 | [runs/release-1.3.rst](runs/release-1.3.rst) | SIGNOFF PASS and `--release` SIGNOFF PASS (signoff/fxe_eco1.toml) on `make eco` from release 1.2's release build; the one-command run from a clean checkout has not run |
 
 A release is the commit that its run built. It stays buildable from that commit, for example
 `git checkout 10a4f4d && make signoff` (about 3.5 hours on 8 cores, with about 42 GB of memory at
