@@ -55,8 +55,7 @@ gds: route
 	$(ORFS) finish
 
 # SIGN-OFF
-# Rebuilds the block to GDS from the committed files, then runs the sign-off and the project's own checks,
-# then builds revision 1 on that database and signs it off with its own checks.
+# Rebuilds the block to GDS from the committed files, then runs the sign-off and the project's own checks.
 # Every step runs, and the target fails if any of them failed.
 signoff: gds
 	status=0; \
@@ -79,13 +78,7 @@ signoff: gds
 	$(MAKE) reset-xstate || status=1; \
 	$(MAKE) reset-xstate-netlist || status=1; \
 	$(MAKE) test-reset-xstate || status=1; \
-	$(MAKE) eco || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) check-spares-eco || status=1; \
-	$(MAKE) scan-shift-eco || status=1; \
-	$(MAKE) check-mode-clocks MODES_ODB=$(ECO_ODB) || status=1; \
-	$(MAKE) clock-report CLOCK_ODB=$(ECO_ODB) || status=1; \
-	$(MAKE) eco-mutants || status=1; \
+	$(MAKE) framing-mutants || status=1; \
 	exit $$status
 
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
@@ -121,8 +114,7 @@ ci: ci-rtl ci-flow
 
 ci-rtl:
 	$(MAKE) function
-	$(MAKE) eco-function
-	$(MAKE) eco-mutants
+	$(MAKE) framing-mutants
 	$(MAKE) formal
 	$(MAKE) vinterp-entry
 	$(MAKE) reset-xstate
@@ -274,86 +266,12 @@ test-eco-route:
 		echo "the routing audit rejected $$case, as it must"; \
 	done
 
-# CLOCK REPORT
-# Insertion, skew, SRAM leads and hold buffers of a database after the tree, one corner a session:
-# REVISION 1
-# The RTL, model and bench of revision 1 are a patch on a copy, so that rtl/ and tb/ still build release 1.2.
-# build/eco/design.json names the patched files from the project's root, for signoff/fxe_eco1.toml.
-ECO_WORK = $(CURDIR)/build/eco
-ECO_SOURCE = $(ECO_WORK)/src
-
-.PHONY: eco-source eco-function eco-bench eco-mutants
-
-eco-source:
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb design.json $(ECO_SOURCE)/
-	patch -p1 --no-backup-if-mismatch --forward -d $(ECO_SOURCE) < eco/revision1.patch
-	python3 -c 'import json, sys; \
-		design = json.load(open(sys.argv[1])); \
-		prefix = sys.argv[2]; \
-		design["files"] = [prefix + name for name in design["files"]]; \
-		design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
-		json.dump(design, open(sys.argv[3], "w"), indent=2)' \
-		$(ECO_SOURCE)/design.json build/eco/src/ $(ECO_WORK)/design.json
-
-eco-function: eco-source
-	signoff run signoff/fxe_eco1.toml --only design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/eco_function
-
-eco-bench: eco-source
-	signoff run signoff/fxe_eco1.toml --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/eco_bench
-
+# FRAMING MUTANTS
 # Each change to the framing logic must fail a bench run
-eco-mutants: eco-source
-	tests/framing_mutants.sh $(ECO_SOURCE) $(ECO_WORK)/mutants
+.PHONY: framing-mutants
 
-# The layout change: the patched RTL synthesized as flow variant eco1, for equivalence, then the change
-# table mapped onto release 1.2's spares in its final database and the changed nets routed with every
-# other net held. The stage stops with FLW-1023 and lists the pin in eco_clear.txt on DRT-1231, and runs
-# again while the list grows, as the release's ECO stage does.
-ECO_VARIANT = eco1
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/fxe/$(ECO_VARIANT)
-ECO_ODB = $(ECO_RESULTS)/6_final.odb
-ECO_CLEAR_LIST = $(FLOW_WORK)/objects/asap7/fxe/$(ECO_VARIANT)/eco_clear.txt
-ECO_FLOW = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
-# Revision 1 needs M5 for the pin of vec_tuser[0] (eco/route.tcl)
-ECO_TOP_LAYER = M5
-
-.PHONY: eco eco-synth eco-route check-spares-eco scan-shift-eco eco-signoff
-
-eco-synth: eco-source
-	$(ECO_FLOW) synth VERILOG_FILES="$$(python3 -c 'import json, sys; \
-		print(*[sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["files"]])' \
-		$(ECO_SOURCE)/design.json $(ECO_SOURCE))"
-
-eco-route: $(FINAL_ODB)
-	mkdir -p $(ECO_RESULTS)
-	cp $(FINAL_ODB) $(ECO_RESULTS)/eco_start.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
-	rm -f $(ECO_CLEAR_LIST)
-	last=0; \
-	for attempt in 1 2 3 4; do \
-		$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=eco_route \
-			ECO_TABLES=$(CURDIR)/eco/revision1.tcl ECO_TOP_LAYER=$(ECO_TOP_LAYER) && exit 0; \
-		count=$$(cat $(ECO_CLEAR_LIST) 2>/dev/null | wc -l); \
-		if [ $$attempt -eq 4 ] || [ $$count -le $$last ]; then exit 1; fi; \
-		last=$$count; \
-		echo "eco-route: $$count pins without access point listed; the stage runs again"; \
-	done
-
-eco: eco-synth eco-route
-	$(ECO_FLOW) do-6_report do-gds
-
-check-spares-eco:
-	$(MAKE) check-spares FXE_CHECK_ODB=$(ECO_ODB)
-	$(MAKE) test-check-spares FXE_CHECK_ODB=$(ECO_ODB)
-
-scan-shift-eco:
-	$(MAKE) scan-shift SCAN_ODB=$(ECO_ODB) SCAN_WORK=$(ECO_WORK)/scan
-	$(MAKE) test-scan-shift SCAN_ODB=$(ECO_ODB) SCAN_WORK=$(ECO_WORK)/scan
-
-eco-signoff:
-	signoff run signoff/fxe_eco1.toml -j $(SIGNOFF_CORES) --record --out build/signoff/eco1
+framing-mutants:
+	tests/framing_mutants.sh $(CURDIR) $(CURDIR)/build/framing_mutants
 
 # MODE CLOCKS
 # With the kit's Liberty, as the flow and the views read it, every register on a clock must have a timed
@@ -385,6 +303,8 @@ test-check-mode-clocks:
 	grep '^mode shift' $(MODES_WORK)/bad.log
 	echo "check_mode_clocks rejected the shift SDC with constants on the ports, as it must"
 
+# CLOCK REPORT
+# Insertion, skew, SRAM leads and hold buffers of a database after the tree, one corner a session:
 # make clock-report CLOCK_ODB=...
 CLOCK_ODB ?= $(FINAL_ODB)
 CLOCK_CORNERS = slow fast

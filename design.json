@@ -66,7 +66,8 @@
       "+test=reset_core",
       "+test=reset_sweep",
       "+test=reset_config",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=framing"
     ]
   },
   "spec": "doc/interface.rst",

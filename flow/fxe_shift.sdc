@@ -66,11 +66,16 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Both SRAM kinds have a typical view only, so they get 10% more on top of the 5%
+# Both SRAM kinds have a typical view only, so they get 10% more on top of the 5% on their delays, and 10%
+# on their setup and hold checks, which -cell_delay leaves alone
 set_timing_derate -early -cell_delay 0.85 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.15 [get_lib_cells */fakeram_256x128]
 set_timing_derate -early -cell_delay 0.85 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.15 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

@@ -79,6 +79,7 @@ module fxe #(
     logic        config_error;
     logic        status_capture;
     logic        held_busy;
+    logic        held_framing_error;
     logic [4:0]  held_strip;
     logic [11:0] held_line;
     logic [15:0] held_frames;
@@ -101,6 +102,7 @@ module fxe #(
         .config_error   (config_error),
         .status_capture (status_capture),
         .status_busy    (held_busy),
+        .status_framing_error (held_framing_error),
         .status_strip   (held_strip),
         .status_line    (held_line),
         .status_frames  (held_frames)
@@ -114,6 +116,7 @@ module fxe #(
     logic [11:0] frame_height;
     logic [4:0]  fraction;
     logic        status_busy;
+    logic        status_framing_error;
     logic [4:0]  status_strip;
     logic [11:0] status_line;
     logic [15:0] status_frames;
@@ -129,6 +132,7 @@ module fxe #(
         .snapshot_height   (frame_height),
         .snapshot_fraction (fraction),
         .status_busy       (status_busy),
+        .status_framing_error (status_framing_error),
         .status_strip      (status_strip),
         .status_line       (status_line),
         .status_frames     (status_frames),
@@ -141,6 +145,7 @@ module fxe #(
         .fraction          (reg_fraction),
         .status_capture    (status_capture),
         .held_busy         (held_busy),
+        .held_framing_error (held_framing_error),
         .held_strip        (held_strip),
         .held_line         (held_line),
         .held_frames       (held_frames)
@@ -161,6 +166,10 @@ module fxe #(
     logic               strip_last;
     logic               frame_first_held;
     logic               vector_first_held;
+    logic               frame_mismatch;
+    logic               vector_mismatch;
+    logic               frame_first_wrong;
+    logic               vector_first_wrong;
     logic [11:0]        lines_filled;
     logic [11:0]        lines_done;
     logic               read_in_two;
@@ -231,7 +240,12 @@ module fxe #(
         .group_strip_first (group_strip_first),
         .group_frame_first (group_frame_first),
         .pixel_accept      (pixel_accept),
+        .frame_mismatch    (frame_mismatch),
+        .vector_mismatch   (vector_mismatch),
+        .frame_first_wrong (frame_first_wrong),
+        .vector_first_wrong (vector_first_wrong),
         .status_busy       (status_busy),
+        .status_framing_error (status_framing_error),
         .status_strip      (status_strip),
         .status_line       (status_line),
         .status_frames     (status_frames)
@@ -250,6 +264,7 @@ module fxe #(
         .rst_n         (core_rst_n),
         .frame_tdata   (frame_tdata),
         .frame_tvalid  (frame_tvalid),
+        .frame_tlast   (frame_tlast),
         .frame_tuser   (frame_tuser),
         .frame_tready  (frame_tready),
         .running       (running),
@@ -260,6 +275,8 @@ module fxe #(
         .read_in_two   (read_in_two),
         .first_held    (frame_first_held),
         .lines_filled  (lines_filled),
+        .framing_mismatch (frame_mismatch),
+        .first_wrong   (frame_first_wrong),
         .lb_write      (lb_write),
         .lb_write_addr (lb_write_addr),
         .lb_write_data (lb_write_data)
@@ -364,6 +381,7 @@ module fxe #(
         .rst_n          (core_rst_n),
         .vec_tdata      (vec_tdata),
         .vec_tvalid     (vec_tvalid),
+        .vec_tlast      (vec_tlast),
         .vec_tuser      (vec_tuser),
         .vec_tready     (vec_tready),
         .running        (running),
@@ -374,6 +392,8 @@ module fxe #(
         .strip_first    (strip_first),
         .strip_last     (strip_last),
         .first_held     (vector_first_held),
+        .framing_mismatch (vector_mismatch),
+        .first_wrong    (vector_first_wrong),
         .block_valid    (block_valid),
         .block_dx       (block_dx),
         .block_dy       (block_dy),

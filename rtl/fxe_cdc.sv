@@ -13,8 +13,10 @@
 // for a request of before the reset. A configuration reset drops both acknowledges. Its minimum of 8
 // cfg_clk cycles covers its own reset synchronizer and lets the request synchronizers settle on the core's
 // present requests, so the configuration side neither repeats a capture nor loads data for a request that
-// the core has already withdrawn. A core request still pending is served after the reset, with the reset
-// register values.
+// the core has already withdrawn. A fetch request still pending is served after the reset, with the
+// reset register values. A status request that is seen after a configuration reset before the request has
+// been seen low is acknowledged without a capture, since its word can be as old as the reset is long: the
+// core then loads a fresh word, and STATUS and FRAMES keep their cleared values for that one round trip.
 module fxe_cdc (
     // CORE SIDE
     input  logic        clk,
@@ -31,6 +33,7 @@ module fxe_cdc (
 
     // Status source
     input  logic        status_busy,
+    input  logic        status_framing_error,
     input  logic [4:0]  status_strip,
     input  logic [11:0] status_line,
     input  logic [15:0] status_frames,
@@ -49,6 +52,7 @@ module fxe_cdc (
     // Status capture
     output logic        status_capture,
     output logic        held_busy,
+    output logic        held_framing_error,
     output logic [4:0]  held_strip,
     output logic [11:0] held_line,
     output logic [15:0] held_frames
@@ -159,6 +163,7 @@ module fxe_cdc (
     always_ff @(posedge clk) begin
         if (status_load) begin
             held_busy <= status_busy;
+            held_framing_error <= status_framing_error;
             held_strip <= status_strip;
             held_line <= status_line;
             held_frames <= status_frames;
@@ -174,12 +179,23 @@ module fxe_cdc (
         .data_out (status_request_seen)
     );
 
-    assign status_capture = status_request_seen & ~status_ack;
+    // A request that is seen high while status_stale is set carries a word that the core loaded before
+    // the configuration reset ended. It is acknowledged without a capture.
+    logic status_stale;
+
+    always_ff @(posedge cfg_clk) begin
+        if (!cfg_rst_n)
+            status_stale <= 1'b1;
+        else if (!status_request_seen)
+            status_stale <= 1'b0;
+    end
+
+    assign status_capture = status_request_seen & ~status_ack & ~status_stale;
 
     always_ff @(posedge cfg_clk) begin
         if (!cfg_rst_n)
             status_ack <= 1'b0;
-        else if (status_capture)
+        else if (status_request_seen & ~status_ack)
             status_ack <= 1'b1;
         else if (!status_request_seen)
             status_ack <= 1'b0;

@@ -6,6 +6,7 @@ module fxe_frame_in (
     // Frame stream
     input  logic [255:0]          frame_tdata,
     input  logic                  frame_tvalid,
+    input  logic                  frame_tlast,
     input  logic [1:0]            frame_tuser,
     output logic                  frame_tready,
 
@@ -18,6 +19,8 @@ module fxe_frame_in (
     input  logic                  read_in_two,
     output logic                  first_held,
     output logic [11:0]           lines_filled,
+    output logic                  framing_mismatch,
+    output logic                  first_wrong,
 
     // Line-buffer writes, index 0 for the even banks (pixels 0 to 3) and 1 for the odd banks
     output logic [7:0]            lb_write,
@@ -77,6 +80,35 @@ module fxe_frame_in (
             stored_beat <= beat;
             stored_line <= line;
         end
+    end
+
+    // FRAMING CHECK
+    // The port bits are registered and compared a cycle later with the stored position, which is then the
+    // taken beat's, so the check adds no path from the port beyond the capture itself
+    logic last_seen;
+    logic first_seen;
+    logic first_pending;
+
+    always_ff @(posedge clk) begin
+        last_seen <= frame_tlast;
+        first_seen <= frame_tuser[0];
+    end
+
+    // A held frame-first beat must carry tuser[0] and no tlast
+    assign first_wrong = last_seen | ~first_seen;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || strip_start)
+            first_pending <= 1'b1;
+        else if (taken)
+            first_pending <= 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            framing_mismatch <= 1'b0;
+        else
+            framing_mismatch <= taken & ((last_seen != stored_line_end) | (first_seen != first_pending));
     end
 
     // READY

@@ -23,10 +23,13 @@ module fxe_regs #(
     // Status word from the core, loaded when status_capture is high
     input  logic        status_capture,
     input  logic        status_busy,
+    input  logic        status_framing_error,
     input  logic [4:0]  status_strip,
     input  logic [11:0] status_line,
     input  logic [15:0] status_frames
 );
+
+    localparam logic [3:0] REVISION = 4'd1;
 
     localparam logic [5:0] ADDR_ID = 6'h00;
     localparam logic [5:0] ADDR_CTRL = 6'h01;
@@ -95,6 +98,7 @@ module fxe_regs #(
 
     // STATUS FROM THE CORE
     logic        busy;
+    logic        framing_error;
     logic [4:0]  strip;
     logic [11:0] line;
     logic [15:0] frames;
@@ -102,11 +106,13 @@ module fxe_regs #(
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             busy <= 1'b0;
+            framing_error <= 1'b0;
             strip <= 5'd0;
             line <= 12'd0;
             frames <= 16'd0;
         end else if (status_capture) begin
             busy <= status_busy;
+            framing_error <= status_framing_error;
             strip <= status_strip;
             line <= status_line;
             frames <= status_frames;
@@ -116,12 +122,12 @@ module fxe_regs #(
     // READ MULTIPLEXER
     always_comb begin
         case (reg_addr)
-            ADDR_ID: read_value = {28'd0, 4'(LANES)};
+            ADDR_ID: read_value = {24'd0, REVISION, 4'(LANES)};
             ADDR_CTRL: read_value = {31'd0, ctrl_enable};
             ADDR_WIDTH: read_value = {27'd0, width};
             ADDR_HEIGHT: read_value = {20'd0, height};
             ADDR_FRACTION: read_value = {27'd0, fraction};
-            ADDR_STATUS: read_value = {4'd0, line, 3'd0, strip, 6'd0, config_error, busy};
+            ADDR_STATUS: read_value = {4'd0, line, 3'd0, strip, 5'd0, framing_error, config_error, busy};
             ADDR_FRAMES: read_value = {16'd0, frames};
             default: read_value = 32'd0;
         endcase

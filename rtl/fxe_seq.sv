@@ -56,8 +56,15 @@ module fxe_seq #(
     // Pixel stream transfers
     input  logic               pixel_accept,
 
+    // Framing check
+    input  logic               frame_mismatch,
+    input  logic               vector_mismatch,
+    input  logic               frame_first_wrong,
+    input  logic               vector_first_wrong,
+
     // Status source
     output logic               status_busy,
+    output logic               status_framing_error,
     output logic [4:0]         status_strip,
     output logic [11:0]        status_line,
     output logic [15:0]        status_frames
@@ -377,6 +384,17 @@ module fxe_seq #(
             status_frames <= 16'd0;
         else if (frame_end)
             status_frames <= status_frames + 16'd1;
+    end
+
+    // The frame-first beats wait at the ports while the frame starts, so the start's clear takes their
+    // framing at once. Their own mismatches follow three cycles later.
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            status_framing_error <= 1'b0;
+        else if (frame_mismatch || vector_mismatch)
+            status_framing_error <= 1'b1;
+        else if (frame_start)
+            status_framing_error <= frame_first_wrong | vector_first_wrong;
     end
 
     assign status_busy = running;

@@ -6,6 +6,7 @@ module fxe_vec_in (
     // Vector stream
     input  logic [63:0] vec_tdata,
     input  logic        vec_tvalid,
+    input  logic        vec_tlast,
     input  logic [1:0]  vec_tuser,
     output logic        vec_tready,
 
@@ -18,6 +19,8 @@ module fxe_vec_in (
     input  logic        strip_first,
     input  logic        strip_last,
     output logic        first_held,
+    output logic        framing_mismatch,
+    output logic        first_wrong,
 
     // Blocks to the splat unit, oldest first
     output logic        block_valid,
@@ -129,6 +132,34 @@ module fxe_vec_in (
         beat_row <= row;
         beat_skip <= (strip_first & (column < 4'd2)) | (strip_last & (column > 4'd9));
         beat_row_last <= row_end;
+    end
+
+    // FRAMING CHECK
+    // The port bits are registered and compared a cycle later with the stage 1 position of the taken beat
+    logic last_seen;
+    logic first_seen;
+    logic first_pending;
+
+    always_ff @(posedge clk) begin
+        last_seen <= vec_tlast;
+        first_seen <= vec_tuser[0];
+    end
+
+    // A held frame-first beat must carry tuser[0] and no tlast
+    assign first_wrong = last_seen | ~first_seen;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || strip_start)
+            first_pending <= 1'b1;
+        else if (beat_valid)
+            first_pending <= 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            framing_mismatch <= 1'b0;
+        else
+            framing_mismatch <= beat_valid & ((last_seen != beat_row_last) | (first_seen != first_pending));
     end
 
     // STAGE 2, PRODUCTS

@@ -69,8 +69,8 @@ reason = "the configuration reset enters its two-flop synchronizer, whose output
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc.held_strip", "u_cdc.held_line", "u_cdc.held_frames", "u_cdc.held_busy"]
-reason = "status words held in clk from the raise of status_request until its acknowledge; the register side loads them when its synchronized copy of status_request rises"
+from = ["u_cdc.held_strip", "u_cdc.held_line", "u_cdc.held_frames", "u_cdc.held_busy", "u_cdc.held_framing_error"]
+reason = "status words held in clk from the raise of status_request until its acknowledge; the register side loads them only while its synchronized copy of status_request is high and its acknowledge low, and never from the first transfer seen after a configuration reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -100,10 +100,6 @@ names = ["frame_tdata[30]", "frame_tdata[31]", "frame_tdata[62]", "frame_tdata[6
          "vec_tdata[59]", "vec_tdata[60]", "vec_tdata[61]", "vec_tdata[62]", "vec_tdata[63]"]
 reason = "unused bits of the frame stream's 32-bit pixel slots and of the vector word, ignored by the specification"
 
-[[allow]]
-what = "unread_input"
-names = ["frame_tlast", "frame_tuser[0]", "vec_tlast", "vec_tuser[0]"]
-reason = "line ends and strip starts follow from the configured width and height; the block reads only the frame-start bit tuser[1]"
 
 [[allow]]
 what = "unread_input"

@@ -51,6 +51,24 @@ package fxe_model_pkg;
       return by * (width / 16) + bx;
     endfunction
 
+    // FRAMING
+    // Beats of each input stream inside the frame, and the {tuser[0], tlast} that beat n must carry
+    function int frame_stream_beats();
+      return 20 * height * strips;
+    endfunction
+
+    function int vector_stream_beats();
+      return 12 * (height / 16) * strips;
+    endfunction
+
+    function logic [1:0] frame_stream_framing(int n);
+      return {(n % (20 * height)) == 0, (n % 20) == 19};
+    endfunction
+
+    function logic [1:0] vector_stream_framing(int n);
+      return {(n % (12 * (height / 16))) == 0, (n % 12) == 11};
+    endfunction
+
     function fxe_frame copy();
       fxe_frame twin;
       twin = new(strips, height, fraction);

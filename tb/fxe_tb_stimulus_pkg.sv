@@ -44,11 +44,15 @@ package fxe_tb_stimulus_pkg;
     vector_beat_t vector_beats[$];
     bit           beat_order[$];      // single-queue source, 0 frame and 1 vector
     bit           random_unused_bits;
+    int           frame_first;        // queue places of the last added frame's first beats
+    int           vector_first;
 
     function void add_frame(fxe_frame frame, int id, order_t order);
       frame_beat_t  frame_beat;
       vector_beat_t vector_beat;
       bit strip_order[$];
+      frame_first = frame_beats.size();
+      vector_first = vector_beats.size();
       for (int strip = 0; strip < frame.strips; strip++) begin
         for (int y = 0; y < frame.height; y++) begin
           for (int beat = 0; beat < 20; beat++) begin
@@ -111,6 +115,40 @@ package fxe_tb_stimulus_pkg;
           foreach (strip_order[k])
             beat_order.push_back(strip_order[k]);
         end
+      end
+    endfunction
+
+    // FRAMING FAULTS
+    // Beats count from the first beat of the last added frame
+    function void set_last(bit stream, int index, bit value);
+      if (stream == 0)
+        frame_beats[frame_first + index].last = value;
+      else
+        vector_beats[vector_first + index].last = value;
+    endfunction
+
+    function void set_user(bit stream, int index, int position, bit value);
+      if (stream == 0)
+        frame_beats[frame_first + index].user[position] = value;
+      else
+        vector_beats[vector_first + index].user[position] = value;
+    endfunction
+
+    // Beats for the block to discard while idle, each with tlast and tuser[0], which no position expects together
+    function void add_idle_beats(int count);
+      frame_beat_t  frame_beat;
+      vector_beat_t vector_beat;
+      for (int k = 0; k < count; k++) begin
+        frame_beat.data = {8{$urandom}};
+        frame_beat.last = 1;
+        frame_beat.user = 2'b01;
+        frame_beat.frame = 16'hffff;
+        frame_beats.push_back(frame_beat);
+        vector_beat.data = {$urandom, $urandom};
+        vector_beat.last = 1;
+        vector_beat.user = 2'b01;
+        vector_beat.frame = 16'hffff;
+        vector_beats.push_back(vector_beat);
       end
     endfunction
 
