@@ -70,6 +70,8 @@ signoff: gds
 	$(MAKE) test-check-mode-clocks MODES_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) test-eco || status=1; \
 	$(MAKE) test-eco-route || status=1; \
+	$(MAKE) sram-checks || status=1; \
+	$(MAKE) test-sram-checks || status=1; \
 	$(MAKE) check-floorplan FXE_CHECK_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) scan-shift SCAN_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) test-scan-shift SCAN_ODB=$(FINAL_ODB) || status=1; \
@@ -125,6 +127,8 @@ ci-flow:
 	$(MAKE) test-check-floorplan
 	$(MAKE) check-spares FXE_CHECK_ODB=$(PLACED_ODB)
 	$(MAKE) test-check-spares FXE_CHECK_ODB=$(PLACED_ODB)
+	$(MAKE) test-sram-checks SRAM_ODB=$(PLACED_ODB)
+	$(MAKE) reset-xstate-netlist
 
 function:
 	signoff run signoff/fxe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
@@ -272,6 +276,48 @@ test-eco-route:
 
 framing-mutants:
 	tests/framing_mutants.sh $(CURDIR) $(CURDIR)/build/framing_mutants
+
+# SRAM CHECKS
+# Worst setup and hold slack at the SRAM inputs in each mode and corner, one session each, and the check that
+# the SDC derates the SRAMs' setup and hold checks (scripts/sram_checks.tcl)
+SRAM_ODB ?= $(FINAL_ODB)
+SRAM_WORK = $(FLOW_WORK)/sram_checks
+SRAM_CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/sram_checks.tcl SRAM_ODB=$(SRAM_ODB)
+
+.PHONY: sram-checks test-sram-checks
+
+sram-checks:
+	mkdir -p $(SRAM_WORK)
+	status=0; \
+	for mode in func shift; do \
+		for corner in SS TT FF; do \
+			$(SRAM_CHECK) RUN_LOG_NAME_STEM=sram_checks_$${mode}_$$corner SRAM_CORNER=$$corner SRAM_MODE=$$mode \
+				SRAM_SDC=$(CURDIR)/flow/fxe_$$mode.sdc > $(SRAM_WORK)/$${mode}_$$corner.txt 2>&1 || status=1; \
+			grep -E '^(sram|ERROR) ' $(SRAM_WORK)/$${mode}_$$corner.txt || \
+				{ tail -5 $(SRAM_WORK)/$${mode}_$$corner.txt; status=1; }; \
+		done; \
+	done; \
+	exit $$status
+
+# The derate check must pass the mode's SDC and fail a copy without its -cell_check lines, at FF; slack
+# misses do not count here, so that it runs on the placed database too
+test-sram-checks:
+	mkdir -p $(SRAM_WORK)
+	sed '/-cell_check/d' flow/fxe_func.sdc > $(SRAM_WORK)/no_check_derate.sdc
+	! grep -q -- '-cell_check' $(SRAM_WORK)/no_check_derate.sdc
+	$(SRAM_CHECK) RUN_LOG_NAME_STEM=sram_checks_good SRAM_CORNER=FF SRAM_MODE=func \
+		SRAM_SDC=$(CURDIR)/flow/fxe_func.sdc > $(SRAM_WORK)/good.txt 2>&1 || true
+	grep '^sram func FF ' $(SRAM_WORK)/good.txt || { tail -5 $(SRAM_WORK)/good.txt; echo "sram_checks gave no figures"; exit 1; }
+	if grep -q 'does not derate' $(SRAM_WORK)/good.txt; then \
+		echo "sram_checks found no check derate in flow/fxe_func.sdc"; exit 1; \
+	fi
+	if $(SRAM_CHECK) RUN_LOG_NAME_STEM=sram_checks_bad SRAM_CORNER=FF SRAM_MODE=func \
+		SRAM_SDC=$(SRAM_WORK)/no_check_derate.sdc > $(SRAM_WORK)/bad.txt 2>&1; then \
+		echo "sram_checks passed an SDC without the check derate"; exit 1; \
+	fi
+	grep '^ERROR .*does not derate the SRAM checks' $(SRAM_WORK)/bad.txt || \
+		{ tail -5 $(SRAM_WORK)/bad.txt; echo "sram_checks failed the SDC without the check derate, but not on the derate"; exit 1; }
+	echo "sram_checks rejected the SDC without the check derate, as it must"
 
 # MODE CLOCKS
 # With the kit's Liberty, as the flow and the views read it, every register on a clock must have a timed

@@ -28,6 +28,7 @@ registers the entries from ``group_x`` fails all 11 bench runs on the new assert
 Release 1.2's shift SDC added R14 after the release. Revision 1 (plan, Revision 1) was reviewed in one
 round, before its RTL, against its specification and plan and the release RTL that it builds on, which
 added E1 to E11. Its RTL then failed the new ``framing`` run on E1's case, which changed the fix of E1.
+Three faults of release 1.3 found after its sign-off added F1 to F3, which release 1.4 mends.
 
 .. list-table::
    :header-rows: 1
@@ -232,8 +233,8 @@ added E1 to E11. Its RTL then failed the new ``framing`` run on E1's case, which
        and read ``STATUS`` once ``BUSY`` is 0 to see every frame's errors.
      - none; the behaviour is specified
    * - E9
-     - A frame with more lines than ``H`` gives no framing error, since the extra beats are held and then
-       discarded while idle.
+     - A frame whose last strip carries more lines than ``H`` gives no framing error, since the extra beats
+       are held and then discarded while idle.
      - minor
      - The specification states the limit.
      - ``framing``: idle beats with wrong framing leave the bit at 0
@@ -250,3 +251,28 @@ added E1 to E11. Its RTL then failed the new ``framing`` run on E1's case, which
      - minor
      - The plan names both, under the register port's 2.5 ns budget and the crossings' 889 ps bound.
      - revision 1's sign-off (``slack``, ``crossings``)
+   * - F1
+     - A configuration reset holds the status acknowledge low, so the core's pending status word stays
+       frozen for the whole reset and is captured when it ends: after a 100-cycle reset ``STATUS`` read
+       ``BUSY`` 1, ``LINE`` 54 for a frame that had ended 400 ns before. The word is older than 100 ns from
+       about 16 ``cfg_clk`` cycles of reset.
+     - serious
+     - After its reset the configuration side acknowledges the first status request without a capture,
+       until it has seen the request low (``fxe_cdc``). ``STATUS`` and ``FRAMES`` keep their cleared values
+       for that round trip.
+     - ``reset_config``: 100-cycle resets in mid-frame and across a frame's end, four reads back to back
+       after each; on the old RTL it fails on three stale words
+   * - F2
+     - The SDC derated the SRAMs' delays only, so their setup and hold checks were judged against the
+       typical view's 50 ps at SS, TT and FF, not the plan's 55 ps.
+     - moderate
+     - ``set_timing_derate -cell_check 1.10``, early and late, on both SRAM kinds in both modes.
+     - ``make sram-checks`` (worst setup and hold at the SRAM inputs per mode and corner, with the derate
+       seen to act) and ``make test-sram-checks`` (fails the SDC without it); sign-off's ``slack``
+   * - F3
+     - The four-state reset check ran on revision 0's RTL and the base netlist only, so revision 1's new
+       flops, several of them without reset, were never simulated in four states.
+     - moderate
+     - Revision 1 is in ``rtl/``, so the RTL run covers it; the netlist run is in CI and in ``make
+       signoff``.
+     - ``make reset-xstate``, ``make reset-xstate-netlist``, ``make test-reset-xstate``

@@ -180,14 +180,15 @@ Clocks
 The two clocks are asynchronous in both modes. Only the configuration handshake, the status return and
 the reset synchronizers cross between them, and each direction is bounded to 889 ps with no hold check.
 ``clk`` has one tree with a clock gate per unit, and ``cfg_clk`` has its own tree. The Liberty views give
-each tree's insertion delay as clock-tree-path arcs, which the top's tree must allow for. Both clocks must
-run while either reset is asserted.
+each tree's insertion delay as clock-tree-path arcs, which the top's tree must allow for. When either
+clock may stop is specified in ``interface.rst``, Resets.
 
 Resets
 ------
 
-Both resets are synchronous, active low and enter through two-flop synchronizers. Each can be asserted
-and released alone or with the other, in either order, at any time, as long as both clocks run.
+Both resets are synchronous, active low and enter through two-flop synchronizers. ``interface.rst``,
+Resets, specifies when they may be asserted, which ports are quiet and for how long, and what the block
+does after each.
 
 .. list-table::
    :header-rows: 1
@@ -197,16 +198,12 @@ and released alone or with the other, in either order, at any time, as long as b
      - clears
    * - ``rst_n``
      - 64 ``clk`` cycles (57 ns)
-     - the core's pipelines, streams, handshakes, held configuration, status source, frame count and
-       output FIFO
+     - the core's pipelines, streams, handshakes, held configuration, status source, frame count, framing
+       error bit and output FIFO
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles (40 ns)
      - the registers, ``STATUS``, ``FRAMES``, the register port and the configuration side of both crossings
 
-From the third cycle after a reset is sampled low, the ports behind it are quiet (``frame_tready``,
-``vec_tready`` and ``pix_tvalid`` for ``rst_n``, ``reg_ack`` for ``cfg_rst_n``). The internal reset ends up
-to two cycles after the pin rises, so the first transfer after a reset can come two cycles late. After a
-core reset the block discards input up to the next frame's first beat on each stream.
 
 Scan and test mode
 ------------------
@@ -411,8 +408,8 @@ files come from one extraction and are equal. Timing models are made at SS and F
 Estimates
 ---------
 
-Both SRAM kinds have typical-only Liberty, and they are timed at every corner from it with a 10% derate
-on top of the 5% OCV. Every path that starts or ends at an SRAM, in sign-off and in the timing models,
+Both SRAM kinds have typical-only Liberty, and they are timed at every corner from it with 10% more
+derate on their delays on top of the 5% OCV, and 10% on their setup and hold checks. Every path that starts or ends at an SRAM, in sign-off and in the timing models,
 and the SRAMs' share of the workload power rest on these views, so those figures are estimates.
 
 Figures

@@ -210,16 +210,21 @@ either revision.
 Frame start
 -----------
 
-Between frames the block is idle. While idle it accepts and discards every beat on either input stream
-whose ``tuser[1]`` is 0. A beat with ``tuser[1]`` set is held at its port (``tready`` low). When both
-streams hold a frame-first beat, the block fetches the configuration registers through the clock
-crossing. If ``CTRL.ENABLE`` is 1 and ``STATUS.CONFIG_ERROR`` is 0 in that snapshot, the frame starts, and
-both frame-first beats are accepted in the same ``clk`` cycle. Otherwise the block fetches again until it
-can start. The snapshot's ``S``, ``H`` and fraction hold for the whole frame.
+Between frames the block is idle. While idle it accepts and discards, one beat every other ``clk`` cycle
+on each stream, every beat whose ``tuser[1]`` is 0. A beat with ``tuser[1]`` set is held at its port
+(``tready`` low). When both streams hold a frame-first beat, the block fetches the configuration
+registers through the clock crossing. If ``CTRL.ENABLE`` is 1 and ``STATUS.CONFIG_ERROR`` is 0 in that
+snapshot, the frame starts, and both frame-first beats are accepted in the same ``clk`` cycle. Otherwise
+the block fetches again until it can start. The snapshot takes every register at one ``cfg_clk`` edge, at
+most 10 ns before the frame-first beats are accepted, and its ``S``, ``H`` and fraction hold for the whole
+frame. While both clocks run, a frame starts within 100 ns once both frame-first beats wait and the
+registers allow it.
 
-Accepting both first beats together keeps the streams on the same frame. A stream can never run into the
-next frame ahead of the other, so a core reset that discards to the next frame start brings both back to
-the same frame.
+Accepting both first beats together keeps the streams on the same frame. With well-formed input a stream
+can never run into the next frame ahead of the other, so a core reset that discards to the next frame
+start brings both back to the same frame. A frame with too few beats on one stream lets that stream take
+the next frame's first beat as data. The streams then stay a frame apart, across core resets too, until
+both sources are restarted at the same frame behind a core reset.
 
 The frame ends when its last pixel beat has been accepted, and the block is idle again from the next cycle. The first beat of
 the next frame is accepted no earlier than the cycle after that.
@@ -252,8 +257,8 @@ first cycle (the cycle in which ``BUSY`` rises). The frame-first beats wait at t
 are checked there: an error on either of them meets the clear, and the set wins, so the bit is 1 from the
 frame's second cycle. Where the core reset and a set fall in one cycle, the reset wins.
 
-The check sees only beats that the block accepts inside a frame. A frame that carries more lines or block
-rows than ``H`` gives no framing error, because the block holds the extra beats at the port and discards
+The check sees only beats that the block accepts inside a frame. A frame whose last strip carries more
+lines or block rows than ``H`` gives no framing error, because the block holds the extra beats at the port and discards
 them once it is idle again. The bit is cleared at the next frame start, so software that polls once per
 frame can miss an error of the frame's last strip. To see every frame's errors, software clears
 ``CTRL.ENABLE`` and reads ``STATUS`` once ``BUSY`` is 0, before it lets the next frame start.
@@ -263,14 +268,14 @@ The core's bit reaches ``STATUS`` through the status crossing, in the same snaps
 framing errors, until the next frame start clears them. A snapshot taken in the first cycle of a frame
 shows ``BUSY`` at 1 with the bit of the frame before. A core reset clears the core's bit, and
 ``STATUS`` keeps its old value until the core's next status transfer. A configuration reset clears
-``STATUS``, ``FRAMING_ERROR`` included, and leaves the core's bit, which the next status transfer brings
-back. The reset wins over a status capture in the same cycle.
+``STATUS``, ``FRAMING_ERROR`` included, and leaves the core's bit, which a status transfer brings back
+within 100 ns of the reset's end (see Registers). The reset wins over a status capture in the same cycle.
 
 Throughput and interleave
 -------------------------
 
 With both inputs always valid and ``pix_tready`` always high, a strip of 256 lines or more takes at most
-40 ``clk`` cycles a line, counted from its first accepted frame beat to its last pixel beat. The testbench
+40 ``clk`` cycles a line, or 46 with 6 lanes, counted from its first accepted frame beat to its last pixel beat. The testbench
 prints this figure as ``FIGURE cycles_per_line N``.
 
 The block works on one strip at a time. The frame stream runs ahead of the output by at most 48 lines, and
@@ -379,7 +384,7 @@ The register port runs on ``cfg_clk``. The host raises ``reg_req`` with ``reg_wr
 ``reg_wdata`` and holds them until ``reg_ack``. The block raises ``reg_ack`` for one cycle, the cycle after
 it first samples ``reg_req`` high. A write takes effect at the edge that ends the ack cycle, and a read's
 data is on ``reg_rdata`` in the ack cycle. The host drops ``reg_req`` after the ack, and a new request is
-recognized only after ``reg_req`` has been sampled low. Addresses are word addresses.
+recognized only after ``reg_req`` has been sampled low, or after a configuration reset (see Resets). Addresses are word addresses.
 
 .. list-table::
    :header-rows: 1
@@ -434,21 +439,24 @@ acknowledged and do nothing, and reads of unmapped addresses return 0.
 is above 16. It is computed in the configuration domain from the registers as they stand.
 
 ``BUSY`` is 1 from a frame's start to the cycle after the acceptance of its last pixel beat. ``STRIP`` and ``LINE`` give the
-strip and line of the next pixel beat to leave while busy. ``FRAMING_ERROR`` is described under Framing
-check. ``BUSY``, ``FRAMING_ERROR``, ``STRIP``, ``LINE`` and ``FRAMES`` come from the core through the status
-crossing. Each read returns one consistent core snapshot, taken at
-most 100 ns before the ack while both clocks run.
+strip and line of the next pixel beat to leave while busy, and are 0 while ``BUSY`` is 0.
+``FRAMING_ERROR`` is described under Framing check. ``BUSY``, ``FRAMING_ERROR``, ``STRIP``, ``LINE`` and
+``FRAMES`` come from the core through the status crossing. Each read returns one consistent core snapshot,
+taken at most 100 ns before the ack while both clocks run, with two exceptions: during a core reset and
+for 100 ns after it a read can return the last snapshot from before the reset, and for 100 ns after a
+configuration reset ends ``STATUS`` and ``FRAMES`` can read their cleared values.
 
 Registers written while a frame runs take effect at the next frame start. The order between a write and
 the snapshot that the core fetches in the same ``cfg_clk`` cycle is free: the frame gets the old or the new
-value, and each field comes from one instant. Software that changes several registers clears ``ENABLE``
+value, and every field comes from the same ``cfg_clk`` edge. Software that changes several registers clears ``ENABLE``
 first, or writes them between frames.
 
 Resets
 ------
 
 Both resets are synchronous and active low, and each enters through a two-flop synchronizer. Each can be
-asserted alone or with the other, at any time, with both clocks running.
+asserted alone or with the other, at any time, with both clocks running. Outside reset either clock may
+stop, and the block goes on when it runs again.
 
 .. list-table::
    :header-rows: 1
@@ -472,12 +480,12 @@ The 64-cycle length covers the synchronizer, the clock gates (each gate is held 
 longest handshake: a transfer that the configuration side is completing drains within 3 ``cfg_clk`` cycles.
 The 8-cycle length covers the synchronizer and a status or configuration handshake.
 
-No port takes a transfer while the logic behind it is in reset. From the third ``clk`` cycle after ``rst_n``
-is sampled low, ``frame_tready``, ``vec_tready`` and ``pix_tvalid`` are 0 until the reset has ended. From
-the third ``cfg_clk`` cycle after ``cfg_rst_n`` is sampled low, ``reg_ack`` is 0. The internal reset ends
-up to two cycles after the port's reset rises, because of the synchronizer, so the first transfer after a
-reset can take up to two cycles longer than usual. A request that is held through a reset is served after
-it.
+No port takes a transfer while the logic behind it is in reset. From the third ``clk`` cycle after
+``rst_n`` is sampled low to the second after it is sampled high, ``frame_tready``, ``vec_tready`` and
+``pix_tvalid`` are 0. From the third ``cfg_clk`` cycle after ``cfg_rst_n`` is sampled low to the second
+after it is sampled high, ``reg_ack`` is 0. A transfer can come in the third cycle after the reset is
+sampled high. A request that is held through a reset is served after it, even one that was acknowledged
+before the reset.
 
 After a core reset the block is idle: it discards input up to the next frame-first beat on each stream, and
 the next frame is processed bit-exact. A frame that a core reset cuts short is lost, and the pixel stream
@@ -505,6 +513,9 @@ Where requests meet
      - the frame keeps its snapshot; the write counts from the next frame start
    * - register write and snapshot in one ``cfg_clk`` cycle
      - order free, each field consistent (see Registers)
+   * - register request held through a configuration reset
+     - served after the reset, also when it was acknowledged before it: a second ``reg_ack``, and a write
+       lands again over the reset value
    * - back-pressure on ``pix_tready``
      - gather issue stops; no result is lost
    * - frame-first beat on one stream only

@@ -73,8 +73,9 @@ kit's models OR each write into the old word and the register file's has the wro
 write overwrites, and a read in the same cycle as a write to the same word returns the old word. A
 line-buffer read with ``ce_in`` low leaves ``rd_out`` unknown, as in the kit's model.
 
-Both macros have typical-only Liberty, so they are timed with a 10% derate on top of the 5% OCV (218 ps
-clock-to-output becomes about 250 ps). Figures that rest on these views are estimates.
+Both macros have typical-only Liberty, so they are timed with a 10% derate on top of the 5% OCV on their
+delays (218 ps clock-to-output becomes about 250 ps), and 10% on their setup and hold checks (50 ps
+becomes 55 ps). Figures that rest on these views are estimates.
 
 Pipelines
 ---------
@@ -432,13 +433,12 @@ incremental global route, the touched nets' wires removed, detailed route, fill,
 touches M1 to M7 and their vias only. The cells, wells, implants and the supply on M8 and M9 stay as they
 are, and every other net keeps its wires.
 
-Revision 1: framing check on the spares
----------------------------------------
+Revision 1: framing check
+-------------------------
 
-Revision 1 adds the framing check of the interface note (Framing check) to release 1.2's layout as a
-metal-only change. rtl/, tb/ and the flow stay as release 1.2 has them, so that ``make`` still rebuilds its
-database. The RTL, model and testbench changes are a patch in eco/ that ``make eco`` applies to a copy, and
-the layout change is a script on the rebuilt final database that uses spare cells and wires only.
+Revision 1 adds the framing check of the interface note (Framing check). Release 1.4 has it in ``rtl/``
+and builds it with the rest of the block, so its flops and gates are placed, chained and timed like any
+other, and every spare cell is free.
 
 Logic. Every check compares a registered copy of the port bits with the position of the beat that was
 taken in the cycle before. The only new paths from ports are the captures themselves and the register
@@ -481,49 +481,11 @@ read-data flops' inputs (bits 4 and 2). Each term carries the configuration rese
 address decode, because ``armed`` stays 1 through that reset and a held read request would otherwise
 drive the bit while ``reg_ack`` is 0.
 
-Size. About 40 spare gates and 11 spare flops for the logic, and a buffer and two inverter pairs in
-front of each of the four port captures for hold (below). ``eco/revision1.tcl`` is the change table: each
-new cell by its kind and the signal on each input, written over release 1.2's driver pins, and each
-existing pin that moves to a new signal. ``eco/map.tcl`` gives each cell, in table order, the free spare
-of its kind nearest to the pins that it connects, and a flop also counts the register whose clock leaf
-and scan enable it shares. The table is written by hand from the patched RTL, and the equivalence check
-proves the result equal to the patched RTL's synthesis.
-
-Clocks and scan. A used flop's clock comes from the leaf net that clocks a register of the same unit and
-gate, so it has that register's latency. The four port captures take the leaf of the stream's own data
-captures beside the pins (``lb_write_data`` and the vector beat registers), which are port registers too
-and keep them inside the port-register window (5% of the period from the mean) at SS and FF. The frame
-stream's ``tready`` register lies about 160 um from its pins, so its leaf would add a long stub. Every
-used flop joins a chain of its domain: its ``SE`` goes to the scan enable net of the leaf's registers, and
-it is put into the chain just ahead of the nearest chain flop on its leaf. ``make check-spares`` counts a
-spare as used where its output has a reader and an input comes from outside its module's ties, checks
-that a used flop is clocked and chained, and holds the free ones to the spare rules.
-
-Timing. The port captures have the stream's 445 ps input budget and one wire to the module, about 30 ps
-at the full 30 um reach, and more than 250 ps of setup slack. Their hold is the tighter side: the input's
-minimum delay is 0 from the mean arrival, and the leaves there lie 35 to 45 ps after it. Wired straight
-to its port, a capture missed hold by 51 ps at SS, so each port meets a spare buffer (which sign-off also
-asks for at a port that reaches logic) and then two inverter pairs, within the setup slack. The bit from
-``held_framing_error`` to the register file crosses to ``cfg_clk`` under the 889 ps
-bound of the existing crossings, like the other held status words. Every other new path is between
-registers of one clock and has at least 700 ps at SS, against about 100 ps for four spare gates and two
-module-to-module wires.
-
-Routing and masks. Nets change where a spare's input leaves its tie net, where a new output gets loads,
-at the two read-data flops' inputs, on the clock leaves and scan enables that gain a flop, and on the
-chain links that are cut, about 120 nets in all; the change's goal allows 150. Those nets lose their
-wires and are routed again, and every other net keeps its wires. A plain incremental detailed route
-does not keep them: on a two-gate trial it rerouted nets that the change never touched, took 41 GB and
-13.4 minutes an iteration, and still had 66 violations in its second. ``eco/hold.tcl`` therefore holds
-every other net while the changed ones are routed. Each held net's wires become special wires and its
-guides are set aside, because the router stops on guides of special nets (DRT-0218), and its stored
-access points are cleared, because the router crashes on them. Afterwards each net gets its own wires
-back and is compared with a signature taken before. The changed nets are routed on M2 to M5 only: on M2
-to M4 the router found no path from ``vec_tuser[0]``, whose pin is on M4 at the west edge (DRT-0255).
-The metal and via masks that may change are therefore M1 to M5 and V1 to V4, and M6 to M9 and V5 to
-V8 stay as they are. The cells, the fill, M8, M9 and their vias are held by the ``[frozen]`` check of the
-change's own sign-off configuration (``signoff/fxe_eco1.toml``). ``eco/masks.py`` lists the changed route
-shapes by layer from the two DEFs.
+Release 1.3 made revision 1 on release 1.2's layout as a metal-only change on 66 spares (11 flops, 55
+gates), with a buffer and two inverter pairs in front of each port capture for hold, routed on M2 to M5
+with every other net held. Its change table, spare mapping, net holding and audit are in ``eco/`` and its
+sign-off configuration in ``signoff/fxe_eco1.toml``; they run at commit 58a5d96, where ``rtl/`` is still
+revision 0 and ``eco/revision1.patch`` applies to it (runs/release-1.3.rst).
 
 Internal interfaces
 -------------------

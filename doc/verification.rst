@@ -39,13 +39,15 @@ Runs
        vectors ahead, over the following status transfer too
    * - ``reset_config``
      - configuration reset in mid-frame, a request in the first cycle after and one held through the reset,
-       8-cycle resets from random traffic, sweeps over a snapshot and over status transfers
+       8-cycle resets from random traffic, sweeps over a snapshot and over status transfers, 100-cycle
+       resets in mid-frame and across a frame's end with ``STATUS`` or ``FRAMES`` read four times back to
+       back after each
    * - ``reset_both``
      - both resets together at their minimum lengths from random traffic, with first beats and a request
        waiting, and while idle
 
-Revision 1 (``make eco-source``) adds the ``framing`` run to the patched bench, which then has 12 runs
-and checks ``ID.REVISION`` and ``STATUS.FRAMING_ERROR`` in every read of every run. The model gives the
+Revision 1 adds the ``framing`` run, so the bench has 12 runs, and checks ``ID.REVISION`` and
+``STATUS.FRAMING_ERROR`` in every read of every run. The model gives the
 ``tlast`` and ``tuser[0]`` that each beat of a frame must carry, and the bench compares every beat that it
 sends inside a frame with it, so it knows when a fault is due.
 
@@ -71,16 +73,17 @@ sends inside a frame with it, so it knows when a fault is due.
    * - frame-first beats held on one stream, then on both with ``ENABLE`` 0
      - the bit holds until the frame starts
 
-``tests/framing_mutants.sh`` (``make eco-mutants``) builds the patched bench once for each of 18 small
+``tests/framing_mutants.sh`` (``make framing-mutants``) builds the bench once for each of 18 small
 changes to the new logic (a comparison flipped, a term or qualifier dropped, the strip flag not set
 again, the start's check dropped, the clear moved to the frame end, a reset or a load dropped, the status
 bit moved, the revision set to 0) and fails unless a run fails on each. All 18 are caught, 10 of them by
 ``framing`` alone. Swapping the priority of the set and the start's load is not among them. A mismatch in the
 frame start's cycle would need a beat taken two cycles before, while the sequencer was still fetching,
-so the swap cannot change any output; this is argued from the sequencing and not proven. With the release RTL, the patched bench fails every run on ``ID`` and
-``framing`` on nearly every check, and the existing runs give the release's cycle counts.
+so the swap cannot change any output; this is argued from the sequencing and not proven. On revision 0's
+RTL (release 1.2) the bench of revision 1 failed every run on ``ID`` and ``framing`` on nearly every
+check, and the other runs gave revision 0's cycle counts.
 
-The 11 runs take about 9 s of simulation together. Four RTL assertions stand beside them: the 7-cycle
+The 12 runs took 31 s together in ``make function`` (``-j 6``). Four RTL assertions stand beside them: the 7-cycle
 gather bound in ``fxe_gather``, the depth-test bypass of back-to-back splats in ``fxe_splat``, and two in
 ``fxe_vinterp``. One checks that no group comes in the cycle after ``group_y`` changes, which the
 registered row selects rely on. The other checks on every group that the registered column entries equal
@@ -188,14 +191,16 @@ simulation.
 Four-state reset simulation
 ---------------------------
 
-``make reset-xstate`` runs ``tests/reset_xstate/fxe_reset_xstate_tb.sv`` in Icarus on the RTL. Every
+``make reset-xstate`` runs ``tests/reset_xstate/fxe_reset_xstate_tb.sv`` in Icarus on the RTL in
+``rtl/``, revision 1. Every
 register and memory starts at X and every input is known. Both resets are applied at their minimum lengths,
 and each control output (``frame_tready``, ``vec_tready``, ``pix_tvalid``, ``pix_tlast``, ``pix_tuser``,
 ``reg_ack``, ``scan_out``) is checked at every falling ``clk`` edge from the third reset edge on, over 300
 idle cycles, a register write and one frame of 32 lines. ``make reset-xstate-netlist`` runs the same bench
 on the synthesized netlist with the platform's cell models, where an X no longer takes the else branch of
 an RTL ``if``. ``make test-reset-xstate`` runs it on a copy of ``fxe_pix_out.sv`` whose ``pix_tvalid``
-register has no reset, and must fail on ``pix_tvalid``.
+register has no reset, and must fail on ``pix_tvalid``. CI runs the RTL run and the bad copy, and the
+netlist run on its own synthesis; ``make signoff`` runs all three on the release's.
 
 The first netlist run failed. The core reset left the configuration snapshot in ``fxe_cdc`` unknown, the
 sequencer's band logic then drove the splat gate's enable to X from ``clk`` edge 69, and ``frame_tready``

@@ -117,21 +117,21 @@ runs/release-1.1-congestion.png.
 ## Tools
 
 The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`
-with the ASAP7 platform, Yosys with `read_slang`, OpenROAD, KLayout, Verilator, Icarus Verilog, SymbiYosys with Yices, and
-GNU patch. `.ci/run` installs patch from Debian where it is missing, and nothing else is installed.
+with the ASAP7 platform, Yosys with `read_slang`, OpenROAD, KLayout, Verilator, Icarus Verilog and SymbiYosys with Yices.
+`.ci/run` installs nothing.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` (`.ci/run`, which runs it with `make -j2`) | the test command: the lock, design, bench, coverage and mutant checks, the same for revision 1 with its framing mutants, the proofs, the interpolator's column-entry sweep, the four-state reset simulation with its bad case, and beside them synthesis through placement with the chains stitched, `signoff run --early` on the placed database, the floorplan and scan target check with its bad case, and the spare-cell check on the placed database with its two bad copies |
-| `make signoff` | the block to GDS, then the whole `signoff run --record` and the project's own checks (layout, spare cells, clock report, timed registers in both modes, ECO stage and its routing audit, floorplan, scan shift, proofs, column-entry sweep, four-state reset), each with its bad case, then release 1.3 on that database with its sign-off and checks; it takes hours and runs outside CI |
+| `make ci` (`.ci/run`, which runs it with `make -j2`) | the test command: the lock, design, bench, coverage and mutant checks, the 18 framing mutants, the proofs, the interpolator's column-entry sweep, the four-state reset simulation on the RTL with its bad case, and beside them synthesis through placement with the chains stitched, `signoff run --early` on the placed database, the floorplan and scan target check with its bad case, the spare-cell check on the placed database with its two bad copies, the SRAM check-derate test on the placed database with its bad SDC, and the four-state reset simulation on the synthesized netlist |
+| `make signoff` | the block to GDS, then the whole `signoff run --record` and the project's own checks (layout, spare cells, clock report, timed registers in both modes, ECO stage and its routing audit, SRAM input slack per mode and corner, floorplan, scan shift, proofs, column-entry sweep, four-state reset on RTL and netlist, framing mutants), each with its bad case; it takes hours and runs outside CI |
 | `make views`, `make test-views` | the hand-off views from the final database into `build/views`, and their check on bad copies |
 | `make bench`, `make formal`, `make vinterp-entry` | the bench alone (`signoff run --only design,bench`), the proofs alone, the column-entry sweep alone |
 | `make place`, `make grt`, `make gds` | the flow into `build/flow`, to placement, global route or GDS |
 | `make check-spares`, `make test-check-spares` | the spare cells on the final database (`FXE_CHECK_ODB=` for another): count by kind, ties, open outputs, no clock or chain, dont_touch, Vt and the largest distance from a row to a module, then two bad copies |
-| `make eco`, `make eco-signoff`, `make check-spares-eco`, `make scan-shift-eco` | release 1.3 on the final database: the patched RTL synthesized as flow variant `eco1`, the change table `eco/revision1.tcl` mapped onto spares and routed with every other net held, then its sign-off (`signoff/fxe_eco1.toml`, with `[frozen]`), spare check and scan shift |
-| `make eco-source`, `make eco-function`, `make eco-mutants` | revision 1 (framing check): the patch `eco/revision1.patch` applied to a copy of rtl/ and tb/ in `build/eco/src`, then its bench, coverage and mutants (`signoff/fxe_eco1.toml`), and the 18 mutants of its new logic |
+| `make sram-checks`, `make test-sram-checks` | worst setup and hold slack at the SRAM inputs in each mode at SS, TT and FF (`SRAM_ODB=` for another database), with the SDC's check derate seen to act; the bad case is the SDC without it |
+| `make framing-mutants` | the 18 mutants of the framing logic, each of which must fail a bench run |
 | `make check-mode-clocks`, `make test-check-mode-clocks` | with the kit's Liberty, every register on a clock has a timed pin in `func` and in `shift` (`MODES_ODB=` for another database); the bad case is the shift SDC that held the scan ports |
 | `make check-layout`, `make clock-report`, `make scan-shift`, `make reset-xstate`, `make test-eco`, `make test-eco-route` | one own check on the final database or the RTL; `test-eco` runs the ECO stage on two bad copies of the routed database, and `test-eco-route` the routed repair's audit on three bad inputs |
 | `make route-picture`, `make congestion-picture` | the pictures in runs/ |
