@@ -48,15 +48,17 @@ foreach library $libraries {
 read_db $odb
 set block [ord::get_db_block]
 read_sdc $sdc
-set_propagated_clock [all_clocks]
+# A database with a SPEF beside it has its clock tree, and its clocks are propagated; without one the
+# clocks stay ideal and the wires are estimated from the placement
 set spef [file rootname $odb].spef
 if {[file exists $spef]} {
+    set_propagated_clock [all_clocks]
     read_spef $spef
-    set parasitics "extracted ([file tail $spef])"
+    set parasitics "extracted ([file tail $spef]), propagated clocks"
 } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
     estimate_parasitics -placement
-    set parasitics "placement estimate"
+    set parasitics "placement estimate, ideal clocks"
 }
 
 # SRAM INPUTS
@@ -78,13 +80,23 @@ if {[llength $pins] == 0} {
     exit 1
 }
 
+# A pin's slack in seconds; get_property gives it in the Liberty's time unit, and an empty value or INF
+# for an untimed pin
+proc slack_of {pin property} {
+    set slack [get_property $pin $property]
+    if {![string is double -strict $slack] || abs($slack) > 1e20} {
+        return ""
+    }
+    return [sta::time_ui_sta $slack]
+}
+
 # The worst slack of a kind over the SRAM inputs, and its pin
 proc worst {pins property} {
     set worst_slack 1.0
     set worst_pin ""
     foreach pin $pins {
-        set slack [get_property $pin $property]
-        if {$slack eq "" || $slack eq "INF"} continue
+        set slack [slack_of $pin $property]
+        if {$slack eq ""} continue
         if {$slack < $worst_slack} {
             set worst_slack $slack
             set worst_pin $pin
@@ -112,7 +124,11 @@ foreach kind $srams {
 dict for {check entry} $result {
     lassign $entry slack pin
     set property [expr {$check eq "setup" ? "slack_max" : "slack_min"}]
-    set underated [get_property $pin $property]
+    set underated [slack_of $pin $property]
+    if {$underated eq ""} {
+        error_line "$check at [get_full_name $pin]: no slack without the check derate"
+        continue
+    }
     set gain [expr {$underated - $slack}]
     set name [get_full_name $pin]
     puts [format "sram %s %s %s worst %s ps at %s (%s ps without the check derate)" \
