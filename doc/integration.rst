@@ -208,8 +208,9 @@ does after each.
 Scan and test mode
 ------------------
 
-The block has full scan in nine chains, stitched in the layout. Chains 0 to 7 hold the ``clk`` flops
-(1,563 or 1,564 each) and chain 8 the ``cfg_clk`` flops (138). No chain mixes clocks or ends on a
+The block has full scan in nine chains, stitched in the layout. In release 1.4 chains 0 to 7 hold the
+``clk`` flops (1,644 or 1,645 each) and chain 8 the ``cfg_clk`` flops (140), 13,295 in all, as its scan
+chain report (``scan_chains.txt`` of the placement stage) gives them. No chain mixes clocks or ends on a
 synchronizer's first stage. The scan flops (SDFHx1) have only an inverted output, so a chain returns its
 pattern inverted when it has an odd number of inverting stages. The scan shift simulation
 (``verification.rst``) traces each chain and allows for this.
@@ -237,17 +238,14 @@ include them, and the timing models and SDC do not see them.
 
 A metal-only change connects a spare's inputs to their signals in place of the tie net and its output to
 the loads, on the final database in a flow variant of its own, and routes the changed nets while every
-other net keeps its wires (``make eco``). It keeps the base layers (wells, implants, diffusion, gate and
+other net keeps its wires (``eco/``, which runs at commit 58a5d96). It keeps the base layers (wells, implants, diffusion, gate and
 the cells' own layers), the supply on M8 and M9, and the wires of every other net. ``make check-spares``
 counts a spare as used where its output is read and an input comes from outside its module's ties, and
 holds the rest to the spare rules.
 
-Release 1.3 is the first such change: revision 1's framing check (``interface.rst``, Framing check) on 66
-spares (11 flops, 55 gates) along the west and south edges, with 1,054 spares left. It reads
-``frame_tlast``, ``frame_tuser[0]``, ``vec_tlast`` and ``vec_tuser[0]``, which revision 0 left unread,
-through a spare buffer each, and changes the masks V1 to V4 and M2 to M5 only (runs/release-1.3.rst). Its
-views have the same ports and pins as release 1.2's. The used flops are in the chains, which now hold
-13,294 flops, and ``ID.REVISION`` reads 1.
+Release 1.3 made revision 1 in this way, on 66 spares of release 1.2 (runs/release-1.3.rst). Release 1.4
+has revision 1 in its RTL and was laid out anew, so all of its spare cells are free. Its ports and pins
+are those of release 1.2, and ``ID.REVISION`` reads 1.
 
 Views
 -----
@@ -295,8 +293,9 @@ fast model gets the slow clock-to-output. ``write_timing_model`` sets the SDC's 
 corner's delays are written as SDF, derated as the SDC derates them (5% on cells and nets, 15% on the
 SRAMs) and read back as annotations before the model is written. The models therefore carry the block's
 derates, and the top must not derate the ``fxe`` instance again. It sets its own derates and then
-``set_timing_derate -early -cell_delay 1.0`` and ``-late -cell_delay 1.0`` on the instance. Cell checks
-are not derated by the block's SDC, so the model's setup and hold arcs need nothing.
+``set_timing_derate -early -cell_delay 1.0`` and ``-late -cell_delay 1.0`` on the instance. The block's SDC
+derates the setup and hold checks of its SRAMs alone, and no path from an input port ends at an SRAM
+(``make sram-checks``), so the model's setup and hold arcs need nothing.
 
 ``write_timing_model`` counts a port's driving cell into the port's arcs, and the clock ports' into
 every arc, so the model's SDC keeps no ``set_driving_cell``. The top's own drivers then stand in their

@@ -106,6 +106,11 @@ proc worst {pins property} {
 }
 
 puts "sram_checks [file tail $odb] mode $mode corner $corner, $parasitics, [llength $pins] SRAM inputs"
+
+# The block's timing models carry no SRAM check, which holds while no input port reaches an SRAM input
+set port_paths [llength [sta::find_timing_paths -from [all_inputs] -to $pins -path_delay min_max \
+    -group_path_count 100 -endpoint_path_count 1]]
+puts "sram $mode $corner paths from input ports to SRAM inputs: $port_paths"
 set result [dict create]
 foreach {check property} {setup slack_max hold slack_min} {
     lassign [worst $pins $property] slack pin
