@@ -4,8 +4,9 @@ Fuyang-FXE integration
 ``fxe`` is one flat ASAP7 block with eight fakeram_256x128 and two fakeregfile_128x64 macros inside an
 L-shaped outline. It runs on ``clk`` at 1.125 GHz (889 ps) and takes its configuration on ``cfg_clk`` at
 200 MHz. The northeast quarter of its bounding box belongs to the compositor, and the pixel stream leaves
-on the two inner edges of that notch. What the ports do is specified in ``interface.rst``. The block is
-not signed off yet, and its open items stand at the end of these notes.
+on the two inner edges of that notch. What the ports do is specified in ``interface.rst``. Release 1.4 is
+signed off (SIGNOFF PASS from one clean run), and the plan's targets that sign-off does not judge and
+that it misses stand at the end of these notes.
 
 Outline and pins
 ----------------
@@ -414,73 +415,62 @@ and the SRAMs' share of the workload power rest on these views, so those figures
 Figures
 -------
 
-These figures come from release 1.3 (runs/release-1.3.rst), release 1.2 (runs/release-1.2.rst, commit
-10a4f4d), whose final database release 1.3 is made from, and release 1.1 (runs/release-1.1.rst, commit
-1858955). Sign-off passed on all three.
+These figures come from release 1.4 (runs/release-1.4.rst, commit 09db2f7) and release 1.2
+(runs/release-1.2.rst, commit 10a4f4d), the last two layouts built from the RTL. Sign-off passed on both.
+Release 1.2 is revision 0, and it judged the SRAM checks without their derate.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.3
+     - release 1.4
      - release 1.2 (10a4f4d)
-     - release 1.1 (1858955)
    * - setup, worst of both modes
-     - +4.9 ps at SS, +127.3 ps at TT, +181.5 ps at FF
+     - +2.8 ps at SS, +111.4 ps at TT, +157.4 ps at FF
      - +4.9 ps at SS, +127.7 ps at TT, +180.6 ps at FF
-     - +6.4 ps at SS, +129.7 ps at TT, +171.7 ps at FF
    * - hold, worst of both modes
-     - +8.3 ps at SS, +6.0 ps at TT, +3.8 ps at FF (``frame_tlast`` capture)
+     - +7.3 ps at SS, +8.4 ps at TT, +1.2 ps at FF
      - +9.2 ps at SS, +7.6 ps at TT, +5.4 ps at FF
-     - +10.5 ps at SS, +5.2 ps at TT, +1.9 ps at FF
+   * - SRAM inputs with the check derate, worst setup and hold (``make sram-checks``)
+     - +202.3 / +61.1 ps at SS, +371.9 / +23.4 ps at TT, +463.9 / +2.4 ps at FF
+     - not measured
    * - views against flat timing (check-top), worst at SS and FF
-     - -20.0 / +13.7 ps and -13.0 / +8.8 ps, 1,222 and 1,226 rows
+     - -20.0 / +13.7 ps and -13.3 / +8.2 ps, 1,222 and 1,226 rows
      - -20.0 / +13.7 ps and -13.0 / +8.8 ps, 1,214 and 1,218 rows
-     -
    * - workload power (estimate)
-     - 100.2 mW
+     - 100.1 mW, 55.7 mW of it in the macros
      - 100.2 mW, 55.8 mW of it in the macros
-     - 100.1 mW, 55.8 mW of it in the macros
    * - static IR drop (estimate)
-     - 2.11%
-     - 2.11%
+     - 2.09%
      - 2.11%
    * - ``clk`` mean insertion at SS and FF, skew at the flops
-     - 433.1 ps and 259.6 ps, 73.7 ps and 75.3 ps
+     - 430.3 ps and 256.7 ps, 93.1 ps and 86.0 ps
      - 432.9 ps and 259.5 ps, 73.7 ps and 75.6 ps
-     - 437.2 ps and 258.5 ps, 71.9 ps and 75.0 ps
    * - port registers from the flop mean at SS and FF (clock report)
-     - +36.7 ps and +42.0 ps, within 44.4 ps
+     - +35.0 ps and +39.0 ps, within 44.4 ps
      - +36.9 ps and +42.1 ps, within 44.4 ps
-     - +34.0 ps and +38.6 ps, within 44.4 ps
    * - crossbar track use, M2 to M7
-     - not measured
+     - 23.1%, 30.4%, 22.7%, 13.4%, 8.5%, 4.2%
      - 22.6%, 30.3%, 21.7%, 13.3%, 7.9%, 4.2%
-     - 22.5%, 30.4%, 21.5%, 13.5%, 8.0%, 4.0%
    * - placed cells, SLVT share
-     - 103,208 with 1,120 spares, 66 of them used, 6.2%
+     - 102,765 with 1,120 spares, 6.6%
      - 103,208 with 1,120 spares, 6.2%
-     - 101,870, 6.3%
    * - utilization over the L, routed
+     - 48.2%
      - 48.4%
-     - 48.4%
-     - 48.1%
    * - spare cells, largest distance from a row point to a module
-     - 1,054 free in 80 modules, 25.5 um
+     - 1,120 free in 80 modules, 25.8 um
      - 1,120 in 80 modules, 25.4 um
-     - none
 
 Open items
 ----------
 
-Sign-off passed on releases 1.2 and 1.3. Two targets of the plan that it does not judge are missed and stand in
+Sign-off passed on release 1.4. Two targets of the plan that it does not judge are missed and stand in
 ``signoff/pending`` with their figures.
 
 - ``clk`` insertion and skew at the flops are over the plan's 400 and 60 ps at SS and 250 and 45 ps at FF
-  (release 1.2: 432.9 and 73.7 ps at SS, 259.5 and 75.6 ps at FF).
-  The budgets of the SDC count from the mean arrival, which the port registers hold within 5% of the
-  period.
-- SRAM clock leads are 29.3 to 94.0 ps at SS and -2.0 to 45.7 ps at FF in release 1.3, 28.8 to 93.4 ps and
-  -2.3 to 45.4 ps in release 1.2 (32.6 to 100.9 and
-  12.7 to 49.1 ps in release 1.1), not 30 to 60 ps. Hold passes at every SRAM input in sign-off (worst
-  hold of the block +5.4 ps at FF), and none of the 1,392 SRAM inputs has a hold buffer.
+  (release 1.4: 430.3 and 93.1 ps at SS, 256.7 and 86.0 ps at FF). The budgets of the SDC count from the
+  mean arrival, which the port registers hold within 5% of the period.
+- SRAM clock leads are 32.6 to 96.4 ps at SS and -1.8 to 44.7 ps at FF in release 1.4, not 30 to 60 ps.
+  Setup and hold pass at every SRAM input with the 10% check derate (worst hold +2.4 ps at FF), and none
+  of the 1,392 SRAM inputs has a hold buffer.

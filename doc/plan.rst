@@ -265,6 +265,8 @@ the crossbar's window registers, whose read data then arrives earlier. The limit
 delay. The flops' tree runs at 0.60 of its SS delay at FF, a BUFx12 chain at 0.61 to 0.63, and a
 loaded BUFx2 at 0.50 to 0.53, so only a path that is mostly small delay cells could lead by the same
 amount at both corners, while the feed alone to the arm-end banks takes most of their clock path.
+The short leads at FF are paid by hold margin: in release 1.4 the worst SRAM-input hold with the 10%
+check derate is +2.4 ps at FF (``make sram-checks``), without a hold buffer at any SRAM input.
 
 Port registers. The port budgets count from the mean clock arrival at the registers, so every register on
 a port path must be clocked within 5% of the period (44.4 ps) of that mean at every corner. A port

@@ -6,7 +6,7 @@ hole filler, a bilinear vector interpolator, a gather crossbar over eight line-b
 bilinear RGB lanes. It is hardened as one flat ASAP7 block at 1.125 GHz with ten SRAM macros, in an
 L-shaped outline whose northeast quarter belongs to the compositor.
 
-<img src="runs/release-1.2-route.png" alt="routed block" width="320">
+<img src="runs/release-1.4-route.png" alt="routed block" width="320">
 
 The specification is [doc/interface.rst](doc/interface.rst), the implementation plan with its floorplan,
 clock tree and RTL freeze is [doc/plan.rst](doc/plan.rst), the review of the plan is
@@ -14,43 +14,39 @@ clock tree and RTL freeze is [doc/plan.rst](doc/plan.rst), the review of the pla
 and the notes for the SoC integrator are [doc/integration.rst](doc/integration.rst). Runs and their records
 are in [runs/](runs/).
 
-## Status: release 1.3 signed off on release 1.2's database; its one-command run is open
+## Status: release 1.4 signed off from one clean run
 
-Release 1.3 is revision 1 of the block: the framing check of doc/interface.rst (`STATUS.FRAMING_ERROR`,
-`ID.REVISION` 1), added to release 1.2's layout as a metal-only change on 66 of its spare cells
-(runs/release-1.3.rst). `make eco` built it from the final database of release 1.2's release run, and
-`signoff run signoff/fxe_eco1.toml --record` gave **SIGNOFF PASS with 29 checks passed**, and
-`--release` on the same build SIGNOFF PASS with 30. Its `[frozen]`
-check finds no cell added, removed, moved or resized, 133 nets rerouted (goal 150), and the base layers,
-M8, M9, V7 and V8 unchanged; eight masks changed (V1 to V4, M2 to M5). The layout is proved equal to the
-patched RTL, and setup and hold are met in both modes at SS, TT and FF. The project's own checks passed
-on its database (spare cells, scan shift through all nine chains, timed registers in both modes, the 18
-mutants of the new logic), except the clock report's SRAM lead, as in release 1.2. The RTL, model and
-bench of revision 1 are the patch `eco/revision1.patch`, so rtl/ and tb/ still build release 1.2. One
-`make signoff` that rebuilds release 1.2 and then builds and signs off release 1.3 from a clean checkout
-has not run (about 4.5 hours), and stands in signoff/pending, so release 1.3 is not signed off from a
-clean checkout.
+Release 1.4 is revision 1 of the block (the framing check of doc/interface.rst, `STATUS.FRAMING_ERROR`,
+`ID.REVISION` 1) built from `rtl/` in one new layout (runs/release-1.4.rst). One `make signoff
+NUM_CORES=8 SIGNOFF_CORES=10` on a clean clone with an empty build folder built it to GDS and gave
+**SIGNOFF PASS with 28 checks passed**: setup and hold met in both modes at SS, TT and FF, no slew,
+capacitance or fanout miss, 0 DRC and 0 router violations. The clone built the layout at 1a10385 and
+ran sign-off and the own checks at 09db2f7, which changes no input of the flow. Release 1.4 mends three
+faults of release 1.3 (doc/design_review.rst, F1 to F3):
 
-Release 1.2 is the block that `make signoff` built as one command from a clean clone of commit 10a4f4d
-(runs/release-1.2.rst). It gave **SIGNOFF PASS with 28 checks passed**: setup and hold met in both modes
-at SS, TT and FF, no slew, capacitance or fanout miss, 0 DRC and 0 router violations. It adds spare cells
-for metal-only changes to release 1.1 (doc/plan.rst, "Spare cells"): 1,120 LVT cells in 80 modules,
-every row point within 25.4 um of one (limit 30 um), and `make check-spares` passes on its database and
-rejects both bad copies. The project's own checks passed on that database (floorplan, layout with the
-crossbar track report, spare cells, scan shift through all nine chains, four-state reset, proofs,
-column-entry sweep, ECO bad copies), except the clock report, so the command ended with status 1, as
-release 1.1's did. Two targets of the plan that sign-off does not judge are missed after three tries
-each, and stand in [signoff/pending](signoff/pending): the SRAM clock lead and the clock tree's
-insertion and skew. `signoff run --release` on the same build also gave SIGNOFF PASS (29 checks), and
-`make views` on its final database gave views whose check and top check passed.
+- After a configuration reset, `STATUS` and `FRAMES` took a status word frozen since the reset began
+  (`rtl/fxe_cdc.sv`). The first status request after the reset is now acknowledged without a capture. The
+  new group of the `reset_config` run fails on the old RTL with three stale words and passes now.
+- The SDC now derates the SRAMs' setup and hold checks by 10% (`-cell_check`), as the plan counts. `make
+  sram-checks` on the release database: worst SRAM-input setup +202.3 / +371.9 / +463.9 ps and hold
+  +61.1 / +23.4 / +2.4 ps at SS / TT / FF, all met with the derate; `make test-sram-checks` rejects the
+  SDC without it.
+- The four-state reset simulation now runs on revision 1: `make reset-xstate` on the RTL and `make
+  reset-xstate-netlist` on the release's synthesized netlist both gave `RESET XSTATE PASS` (no control
+  output unknown after reset, 2,773 `clk` and 491 `cfg_clk` cycles sampled, 512 of 512 pixel beats), and
+  `make test-reset-xstate` rejects the `pix_tvalid` register without reset. CI runs all three.
 
-Shift mode's SDC now holds the scan flops' SE pins and the reset bypass at 1, not the `scan_en` and
-`scan_mode` ports, because with the ports held the kit's clock gate passes no clock in OpenSTA. Sign-off
-reads its own copy of that Liberty, in which the clock passes, so its shift figures of releases 1.1 and
-1.2 covered every register, and its timing group on release 1.2's database gives the same figures with
-the new SDC. The release shift views did not: they had no arc of `scan_out[7:0]` or the pixel stream. The
-views rebuilt from the new SDC have them, and `make check-mode-clocks` holds every register on a clock to
-a timed pin in both modes with the kit's Liberty (runs/shift-mode.rst).
+The project's own checks passed on the release database (layout with the crossbar track report, spare
+cells, timed registers in both modes, ECO stage and routing audit bad cases, SRAM inputs, floorplan,
+scan shift, proofs, column-entry sweep, four-state reset, framing mutants), except the clock report,
+which misses the SRAM clock lead as every release since 1.1 has, so the command ended with status 1. Two
+targets of the plan that sign-off does not judge are missed after three tries each, and stand in
+[signoff/pending](signoff/pending): the SRAM clock lead and the clock tree's insertion and skew. `make
+views` on the release database gave views whose check and top check show 0 misses.
+
+Release 1.3 made revision 1 as a metal-only change on release 1.2's spare cells. Its scripts stay in
+`eco/` with `signoff/fxe_eco1.toml` and run at commit 58a5d96, where `rtl/` is still revision 0; the
+build and CI no longer use them.
 
 Changes after release 1.0 (doc/plan.rst):
 
@@ -68,51 +64,48 @@ Changes after release 1.0 (doc/plan.rst):
 | a DRT-1231 stop in the ECO stage lists its pins and the stage runs again with their nets cleared (f28243c) | release 1.2 | one stop on one pin, then 0 violations |
 | shift SDC holds the scan flops' SE pins and the reset bypass, not the scan ports (runs/shift-mode.rst) | release 1.2's database | sign-off's figures unchanged; registers timed in shift with the kit's Liberty 1,147 to 13,293 of 13,293; shift models' clock-to-output arcs 32 to 284 |
 
-Every figure below comes from run release-1.3 (runs/release-1.3.rst, which sets them against release
-1.2's); the crossbar track report is release 1.2's, since the change kept every wire there. Figures that
-rest on the typical-only SRAM views are estimates.
+Every figure below comes from run release-1.4 (runs/release-1.4.rst). Figures that rest on the
+typical-only SRAM views are estimates.
 
 | target | limit | measured | status |
 |---|---|---|---|
 | output bit-exact against the reference model | every run | 12 of 12 runs, on the RTL and both netlists | met |
 | cycles per strip line (workload, 256 lines) | at most 40 | 36.21 | met |
 | line and branch coverage | 90% each | 100% and 100%, five points excluded with reasons | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20; 18 of 18 of the new logic (doc/verification.rst) | met |
-| setup, both modes, every corner | 0 | +4.9 ps at SS in func; +127.3 ps TT, +181.5 ps FF; +303.9 ps in shift | met |
-| hold, both modes, every corner | 0 | +8.3 ps at SS, +6.0 ps at TT, +3.8 ps at FF | met |
-| slew | Liberty's 320 ps | no pin over, worst 311.5 ps at SS | met |
-| port registers against the mean arrival | 5% of the period (44.4 ps) | 34.5 ps at SS, 37.5 ps at FF | met |
-| netlist matches the RTL (rtl) | every register | 7 of 7 items, against the patched RTL | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20; 18 of 18 of the framing logic (doc/verification.rst) | met |
+| setup, both modes, every corner | 0 | +2.8 ps at SS in func; +111.4 ps TT, +157.4 ps FF; +280.3 ps in shift | met |
+| hold, both modes, every corner | 0 | +7.3 ps at SS, +8.4 ps at TT, +1.2 ps at FF | met |
+| setup and hold at the SRAM inputs, SRAM checks derated 10% (make sram-checks) | 0 | setup +202.3 / +371.9 / +463.9 ps, hold +61.1 / +23.4 / +2.4 ps at SS / TT / FF | met |
+| slew | Liberty's 320 ps | no pin over | met |
+| port registers against the mean arrival | 5% of the period (44.4 ps) | 35.0 ps at SS, 39.0 ps at FF | met |
+| netlist matches the RTL (rtl) | every register | 7 of 7 items | met |
 | equivalence, DRC, LVS, routing | kit deck, no error beyond a stock block's | passed, 0 DRC and 0 router violations | met |
 | die area (outline) | at most 75,846 um2 | 75,845 um2, 275.40 um box with the NE quarter left out | met |
-| placed cells | 100,000 planned | 103,208 with 1,120 spares, 66 of them used | met (size check) |
-| utilization over the L | 46% at the start | 46.3% at the start, 48.4% routed | met |
-| SLVT share | at most 28% of cells | 6.2% | met |
-| workload power (estimate) | | 100.2 mW | |
-| static IR drop per rail (estimate) | 3% | 2.11% | met |
-| clock insertion and skew at the flops | 400 and 60 ps at SS, 250 and 45 ps at FF (doc/plan.rst) | 433.1 and 73.7 ps at SS, 259.6 and 75.3 ps at FF | missed after three tries |
-| SRAM clock lead | 30 to 60 ps at SS and FF | 29.3 to 94.0 ps at SS, -2.0 to 45.7 ps at FF | missed after three tries |
-| scan chains | 8 on clk, 1 on cfg_clk | 8 x 1,643-1,649 and 139, all shift | met |
-| spare cells (doc/plan.rst) | about 1% of the cells, a module within 30 um of every row point | 1,120 cells (1.09%) in 80 modules, 1,054 free, 25.5 um at most | met |
-| metal-only change (signoff/fxe_eco1.toml) | no cell added, removed, moved or resized; 150 nets rerouted at most; base layers, M8, M9 and their vias kept | 0, 0, 0, 0; 133 nets; kept | met |
-| control outputs known after reset (four-state) | no X | passed on RTL and netlist | met |
+| placed cells | 100,000 planned | 102,765 with 1,120 spares | met (size check) |
+| utilization over the L | 46% at the start | 46.1% at the start, 48.2% routed | met |
+| SLVT share | at most 28% of cells | 6.6% | met |
+| workload power (estimate) | | 100.1 mW | |
+| static IR drop per rail (estimate) | 3% | 2.09% | met |
+| clock insertion and skew at the flops | 400 and 60 ps at SS, 250 and 45 ps at FF (doc/plan.rst) | 430.3 and 93.1 ps at SS, 256.7 and 86.0 ps at FF | missed after three tries |
+| SRAM clock lead | 30 to 60 ps at SS and FF | 32.6 to 96.4 ps at SS, -1.8 to 44.7 ps at FF | missed after three tries |
+| scan chains | 8 on clk, 1 on cfg_clk | 8 x 1,644-1,645 and 140 (13,295 flops), all shift | met |
+| spare cells (doc/plan.rst) | about 1% of the cells, a module within 30 um of every row point | 1,120 cells (1.09%) in 80 modules, all free, 25.8 um at most | met |
+| control outputs known after reset (four-state) | no X | passed on revision 1's RTL and on the release's synthesized netlist | met |
 
 The SRAM lead cannot hold the window at both corners with the kit's LVT and SLVT buffers, since the
-flops' tree scales from SS to FF by 0.60 and a buffer chain by 0.61 to 0.65 (doc/plan.rst). Hold passes at
-every SRAM input without a hold buffer. The clock spread sits below the output gate, whose far leaves at
-the top of the northwest arm come out about 50 ps after the flop mean.
+flops' tree scales from SS to FF by 0.60 and a buffer chain by 0.61 to 0.65 (doc/plan.rst). Setup and hold
+pass at every SRAM input with the check derate, and no SRAM input has a hold buffer. The clock spread sits
+below the output gate, whose far leaves at the top of the northwest arm come out late.
 
 ### Crossbar track use
 
 Signal wire against free track length over the crossbar region (the elbow and both stage-1 areas, 15,662
-um2) of the final database, from `make check-layout` in run release-1.2. Global route had no overflow. The
-congestion picture of release 1.1, whose shares are within 0.2 points of these, is
-runs/release-1.1-congestion.png.
+um2) of the final database, from `make check-layout` in run release-1.4. Global route had no overflow.
 
 | layer | M2 | M3 | M4 | M5 | M6 | M7 |
 |---|---|---|---|---|---|---|
-| share of free tracks | 22.6% | 30.3% | 21.7% | 13.3% | 7.9% | 4.2% |
-| global route use | 70.9% | 63.5% | 49.3% | 41.9% | 45.8% | 39.1% |
+| share of free tracks | 23.1% | 30.4% | 22.7% | 13.4% | 8.5% | 4.2% |
+| global route use | 66.7% | 58.1% | 45.9% | 42.1% | 47.5% | 40.5% |
 
 ## Tools
 
@@ -146,7 +139,9 @@ with the ASAP7 platform, Yosys with `read_slang`, OpenROAD, KLayout, Verilator, 
 | 1.1 | 1858955 | [runs/release-1.1.rst](runs/release-1.1.rst) | SIGNOFF PASS |
 | 1.2 | 10a4f4d | [runs/release-1.2.rst](runs/release-1.2.rst) | SIGNOFF PASS, and `signoff run --release` on its build SIGNOFF PASS |
 | 1.3 | 58a5d96 | [runs/release-1.3.rst](runs/release-1.3.rst) | SIGNOFF PASS and `--release` SIGNOFF PASS (signoff/fxe_eco1.toml) on `make eco` from release 1.2's release build; the one-command run from a clean checkout has not run |
+| 1.4 | 09db2f7 | [runs/release-1.4.rst](runs/release-1.4.rst) | SIGNOFF PASS from `make signoff` on a clean clone (layout built at 1a10385, which has the same flow inputs) |
 
 A release is the commit that its run built. It stays buildable from that commit, for example
-`git checkout 10a4f4d && make signoff` (about 3.5 hours on 8 cores, with about 42 GB of memory at
-detailed routing and in the ECO stage). `make views` then writes its hand-off views.
+`git checkout 09db2f7 && make signoff` (about 3.5 hours on 8 cores, with about 40 GB of memory at
+detailed routing). Release 1.3 is the exception: it is `make eco` at 58a5d96 on release 1.2's final
+database. `make views` then writes its hand-off views.
