@@ -83,8 +83,8 @@ SIGNOFF_CORES=10`` found every flow stage up to date and ran the sign-off and th
      - **SIGNOFF PASS, 28 checks passed**; not applicable: frozen, antenna, rebuilt, levels, faults, record
        (14 figures written to ``runs/signoff.csv``)
    * - own checks of ``make signoff``
-     - from about 11:08
-     - below
+     - about 11:08 to 11:45
+     - all passed but the clock report (below)
 
 Sign-off figures (``build/signoff/full/report.json``; worst paths in release-1.4-paths.txt):
 
@@ -166,3 +166,38 @@ On the final database of the release run, from ``make signoff``:
 - The ECO stage's two bad copies and the routing audit's three bad inputs: all rejected; the audit passes
   the final database.
 - ``check-floorplan``: 11 items, 0 missed.
+- ``scan-shift``: the netlist of the final database has 13,295 scan flops and no flop without scan; all
+  nine chains shift (8 of 1,644 or 1,645 flops on ``clk``, three of them inverted, and 140 on
+  ``cfg_clk``); both broken netlists rejected.
+- ``make formal``: the 5 proofs pass, and each of the 4 bad copies fails.
+- ``vinterp-entry``: 1,152 groups pass, and the copy without the clamp fails (36 misses).
+- ``reset-xstate`` on revision 1's RTL and ``reset-xstate-netlist`` on the release's synthesized netlist
+  (``1_2_yosys.v``): ``RESET XSTATE PASS`` each, 2,773 ``clk`` and 491 ``cfg_clk`` cycles sampled, 640 of
+  640 frame beats and 24 of 24 vector beats sent, 512 of 512 pixel beats received; the ``pix_tvalid``
+  register without reset rejected.
+- ``framing-mutants``: the bench of ``rtl/`` passes every run, and all 18 mutants of the framing logic
+  are caught.
+- ``sram-checks`` (above) and ``test-sram-checks``: passed, the SDC without the check derate rejected.
+
+Only the clock report failed, so ``make signoff`` ended with status 1 at 11:45, as for releases 1.1 and
+1.2. The skew at the flops is larger than release 1.2's (93.1 against 73.7 ps at SS); why was not
+traced.
+
+Hand-off views
+--------------
+
+``make views VIEWS_CORES=4 FLOW_WORK=/var/cache/fxe/rel14/build/flow`` on a second clean clone, of
+09db2f7, from 10:40, then ``make check-views`` and ``make check-top`` there: the views check gave 0
+misses and the top check 0 misses. Model against flat timing: worst -20.0 / +13.7 ps at SS and -13.3 /
++8.2 ps at FF in ``func`` and in ``shift`` (at ``scan_out[8]``), against 30 and 15 ps, over 1,222 and
+1,226 rows; the top's layout put 261 registers in the notch. The model SDC carries the SRAM check derates
+beside the delay derates.
+
+Layout
+------
+
+.. image:: release-1.4-route.png
+   :width: 400
+
+``make route-picture`` on the final database: 900,948 wire segments, most on M2 and M3, with the crossbar
+region outlined.
