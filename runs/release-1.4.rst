@@ -82,6 +82,10 @@ SIGNOFF_CORES=10`` found every flow stage up to date and ran the sign-off and th
      - 10:39 to about 11:08
      - **SIGNOFF PASS, 28 checks passed**; not applicable: frozen, antenna, rebuilt, levels, faults, record
        (14 figures written to ``runs/signoff.csv``)
+   * - ``signoff run signoff/fxe.toml --release -j 6 --out build/signoff/release``, beside the own
+       checks
+     - 11:10 to about 11:55
+     - **SIGNOFF PASS, 29 checks passed**; ``record`` compared 16 figures with ``runs/signoff.csv``
    * - own checks of ``make signoff``
      - about 11:08 to 11:45
      - all passed but the clock report (below)

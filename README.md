@@ -41,8 +41,9 @@ cells, timed registers in both modes, ECO stage and routing audit bad cases, SRA
 scan shift, proofs, column-entry sweep, four-state reset, framing mutants), except the clock report,
 which misses the SRAM clock lead as every release since 1.1 has, so the command ended with status 1. Two
 targets of the plan that sign-off does not judge are missed after three tries each, and stand in
-[signoff/pending](signoff/pending): the SRAM clock lead and the clock tree's insertion and skew. `make
-views` on the release database gave views whose check and top check show 0 misses.
+[signoff/pending](signoff/pending): the SRAM clock lead and the clock tree's insertion and skew. `signoff
+run --release` on the same build also gave SIGNOFF PASS (29 checks), and `make views` on the release
+database gave views whose check and top check show 0 misses.
 
 Release 1.3 made revision 1 as a metal-only change on release 1.2's spare cells. Its scripts stay in
 `eco/` with `signoff/fxe_eco1.toml` and run at commit 58a5d96, where `rtl/` is still revision 0; the
@@ -63,6 +64,9 @@ Changes after release 1.0 (doc/plan.rst):
 | ECO routing keeps M1 to M3 off strips inside the notch edges (eba7bc4) | release 1.2 | the router violation of `pix_tdata[54]` at the notch gone, 0 violations |
 | a DRT-1231 stop in the ECO stage lists its pins and the stage runs again with their nets cleared (f28243c) | release 1.2 | one stop on one pin, then 0 violations |
 | shift SDC holds the scan flops' SE pins and the reset bypass, not the scan ports (runs/shift-mode.rst) | release 1.2's database | sign-off's figures unchanged; registers timed in shift with the kit's Liberty 1,147 to 13,293 of 13,293; shift models' clock-to-output arcs 32 to 284 |
+| revision 1 (framing check) in `rtl/`, built from the RTL in place of release 1.3's spare-cell change | release 1.4 | 95,883 cells synthesized (96,618 for revision 0), setup at SS +2.8 ps (release 1.2: +4.9 ps) |
+| the first status request after a configuration reset acknowledged without a capture (F1, 1a10385) | release 1.4 | the new `reset_config` group: 3 stale words without the change, 0 with it |
+| SRAM setup and hold checks derated 10% in both modes (F2, 1a10385) | release 1.4 | worst SRAM-input hold +2.4 ps at FF with the derate, 5.0 ps less than without it |
 
 Every figure below comes from run release-1.4 (runs/release-1.4.rst). Figures that rest on the
 typical-only SRAM views are estimates.
@@ -139,7 +143,7 @@ with the ASAP7 platform, Yosys with `read_slang`, OpenROAD, KLayout, Verilator, 
 | 1.1 | 1858955 | [runs/release-1.1.rst](runs/release-1.1.rst) | SIGNOFF PASS |
 | 1.2 | 10a4f4d | [runs/release-1.2.rst](runs/release-1.2.rst) | SIGNOFF PASS, and `signoff run --release` on its build SIGNOFF PASS |
 | 1.3 | 58a5d96 | [runs/release-1.3.rst](runs/release-1.3.rst) | SIGNOFF PASS and `--release` SIGNOFF PASS (signoff/fxe_eco1.toml) on `make eco` from release 1.2's release build; the one-command run from a clean checkout has not run |
-| 1.4 | 09db2f7 | [runs/release-1.4.rst](runs/release-1.4.rst) | SIGNOFF PASS from `make signoff` on a clean clone (layout built at 1a10385, which has the same flow inputs) |
+| 1.4 | 09db2f7 | [runs/release-1.4.rst](runs/release-1.4.rst) | SIGNOFF PASS from `make signoff` on a clean clone (layout built at 1a10385, which has the same flow inputs), and `--release` on its build SIGNOFF PASS |
 
 A release is the commit that its run built. It stays buildable from that commit, for example
 `git checkout 09db2f7 && make signoff` (about 3.5 hours on 8 cores, with about 40 GB of memory at
