@@ -642,41 +642,70 @@ proc tree_clock_pins {} {
 }
 
 # FLOPS ON BRANCH NETS
-# The builder can hang a flop on a branch net, between the leaf buffers that the net feeds. In release
-# 1.2's first run it put u_pix_out.storage[15][57] on clknet_5_20_0_output_clk, 44 um from its driver,
-# with ten leaf buffers and a dummy load; its clock pin read 73.0 ps of slew here and 71.8 ps at TT after
-# routing, against sign-off's 60 ps, where every other flop had 33 ps or less. A flop over 45 ps here goes
-# to the output of the nearest buffer that its net feeds, one buffer later, as its neighbours are.
-set branch_limit 45.0
-set rehung 0
-foreach clock_pin [tree_clock_pins] {
-    set slew [pins_slew [list $clock_pin]]
-    if {$slew <= $branch_limit} continue
-    set net [$clock_pin getNet]
-    lassign [location [$clock_pin getInst]] x y
-    set nearest ""
+# The builder can hang a flop on a branch net, beside the buffers that the net feeds, so that the flop is
+# clocked one buffer level ahead of its neighbours (about 27 ps at SS). Every such flop, whatever its
+# slew, goes to the output of the nearest buffer on its net whose output clocks flops, one buffer later,
+# as its neighbours are; where no buffer there clocks flops, below the nearest buffer. The balancing's
+# lifts of port registers further down are a separate move and come after this step.
+
+# Flop clock pins on a clock net that also feeds a buffer
+proc branch_flops {} {
+    set found {}
+    foreach clock_pin [tree_clock_pins] {
+        foreach iterm [[$clock_pin getNet] getITerms] {
+            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend found $clock_pin
+                break
+            }
+        }
+    }
+    return $found
+}
+
+# Whether a buffer's output clocks a flop
+proc clocks_flops {buffer} {
+    set net [[$buffer findITerm Y] getNet]
+    if {$net eq "NULL"} { return 0 }
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
-        lassign [location $inst] buffer_x buffer_y
-        set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-            set nearest $inst
-            set nearest_distance $distance
-        }
+        if {[$inst findITerm CLK] eq $iterm && ![string match ICG* [[$inst getMaster] getName]]} { return 1 }
     }
-    if {$nearest eq ""} {
-        utl::warn FLW 922 [format "%s has %.1f ps of slew on %s, which feeds no buffer to move it below" \
-            [$clock_pin getName] $slew [$net getName]]
-        continue
+    return 0
+}
+
+set rehung 0
+foreach clock_pin [branch_flops] {
+    set slew [pins_slew [list $clock_pin]]
+    set net [$clock_pin getNet]
+    lassign [location [$clock_pin getInst]] x y
+    set nearest ""
+    foreach leaves {1 0} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            if {$leaves && ![clocks_flops $inst]} continue
+            lassign [location $inst] buffer_x buffer_y
+            set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $inst
+                set nearest_distance $distance
+            }
+        }
+        if {$nearest ne ""} break
     }
     $clock_pin disconnect
     $clock_pin connect [[$nearest findITerm Y] getNet]
     incr rehung
-    utl::info FLW 923 [format "%s had %.1f ps of slew on %s and goes below %s, %.1f um away" \
+    utl::info FLW 923 [format "%s had %.1f ps of slew on the branch net %s and goes below %s, %.1f um away" \
         [$clock_pin getName] $slew [$net getName] [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
 }
+set left [branch_flops]
+if {[llength $left]} {
+    utl::error FLW 922 "[llength $left] flops stay on clock nets that also feed a buffer: [join [lmap pin $left {$pin getName}] {, }]"
+}
+utl::info FLW 957 "$rehung flops moved off branch nets of the tree"
 if {$rehung} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max

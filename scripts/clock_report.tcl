@@ -134,7 +134,7 @@ proc sequential {inst} {
     return [expr {[$master isBlock] || [$master findMTerm CLK] ne "NULL"}]
 }
 
-set port_registers {}
+set ::port_registers {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getName] in $excluded_ports || [$bterm getNet] eq "NULL"} continue
     set input [expr {[$bterm getIoType] eq "INPUT"}]
@@ -198,6 +198,41 @@ foreach clock {clk cfg_clk} {
     puts [format "%-4s port registers %-8s %4d, %s to %s ps against a flop mean of %s, widest %+.1f ps (%s), %d outside %s ps" \
         [expr {$passed ? "ok" : "MISS"}] $clock [llength $entries] [ps [tcl::mathfunc::min {*}$port_times]] \
         [ps [tcl::mathfunc::max {*}$port_times]] [ps $flop_mean] [expr {$worst * 1e12}] $worst_name $outside [ps $port_window]]
+}
+
+# FLOPS ON BRANCH NETS
+# A flop on a clock net that also feeds a buffer of the tree is clocked one buffer level ahead of its
+# neighbours. The tree step moves every such flop below a buffer; only its lifts of port registers, and
+# the buffers that it gives port registers of their own, leave flops beside a buffer. So every flop but a
+# port register that sits on a net with a buffer whose output reaches more than port registers is named.
+set branch_flops {}
+proc port_buffer_only {buffer} {
+    set net [[$buffer findITerm Y] getNet]
+    if {$net eq "NULL"} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![dict exists $::port_registers [[$iterm getInst] getName]]} { return 0 }
+    }
+    return 1
+}
+foreach inst [$block getInsts] {
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] || [string match spare_m* [$inst getName]]} continue
+    if {[dict exists $port_registers [$inst getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set other [$load getInst]
+        if {![string match BUF* [[$other getMaster] getName]] || [port_buffer_only $other]} continue
+        lappend branch_flops "[string map {\\ {}} [$inst getName]] on [$net getName]"
+        break
+    }
+}
+if {[llength $branch_flops]} {
+    puts "MISS branch flops [llength $branch_flops] beside a buffer of the tree: [join $branch_flops {; }]"
+} else {
+    puts "ok   branch flops 0 beside a buffer of the tree"
 }
 
 # SRAM LEAD
@@ -279,8 +314,8 @@ if {$errors} {
     puts "clock_report failed: $errors errors, $misses SRAM leads outside 30 to 60 ps"
     exit 1
 }
-if {$misses || $port_misses} {
-    puts "clock_report: $misses of $srams SRAM leads outside 30 to 60 ps, port registers outside the window on $port_misses clocks"
+if {$misses || $port_misses || [llength $branch_flops]} {
+    puts "clock_report: $misses of $srams SRAM leads outside 30 to 60 ps, port registers outside the window on $port_misses clocks, [llength $branch_flops] flops on branch nets"
     exit 1
 }
 puts "clock_report passed: $srams SRAM leads within 30 to 60 ps, port registers within 5% of the period"
