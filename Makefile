@@ -369,6 +369,8 @@ clock-report:
 CLOCK_BAD_ODB = $(FLOW_WORK)/tests/clock_no_sram_clock.odb
 # and on one with a port register clocked over 100 ps late
 CLOCK_LATE_ODB = $(FLOW_WORK)/tests/clock_late_port_register.odb
+# and on one with a flop lifted from its leaf net to the branch net above, beside the tree's buffers
+CLOCK_BRANCH_ODB = $(FLOW_WORK)/tests/clock_branch_flop.odb
 
 test-clock-report:
 	mkdir -p $(dir $(CLOCK_BAD_ODB))
@@ -392,6 +394,16 @@ test-clock-report:
 	grep '^MISS port registers clk ' $(FLOW_WORK)/tests/clock_late_port_register.txt | grep -F "($$flop)" || \
 		{ echo "clock_report failed, but not on the late port register $$flop"; exit 1; }
 	echo "clock_report rejected the late port register, as it must"
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/clock_branch_flop.tcl RUN_LOG_NAME_STEM=clock_branch_flop \
+		FXE_CHECK_ODB=$(CLOCK_ODB) FXE_BAD_ODB=$(CLOCK_BRANCH_ODB) > $(FLOW_WORK)/tests/clock_branch_flop.log
+	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) clock-report CLOCK_ODB=$(CLOCK_BRANCH_ODB) CLOCK_CORNERS=slow \
+		> $(FLOW_WORK)/tests/clock_branch_flop.txt 2>&1; then \
+		echo "clock_report passed a flop on a branch net"; exit 1; \
+	fi
+	flop=$$(sed -n 's/^Lifted \(.*\) onto .*/\1/p' $(FLOW_WORK)/tests/clock_branch_flop.log | tr -d '\\'); \
+	grep '^MISS branch flops ' $(FLOW_WORK)/tests/clock_branch_flop.txt | grep -F "$$flop on " || \
+		{ echo "clock_report failed, but did not name the lifted flop $$flop"; exit 1; }
+	echo "clock_report rejected the flop on a branch net, as it must"
 
 # FOUR-STATE RESET
 # The RTL run is the check; the run on the synthesized netlist also catches what an X in an RTL if hides
