@@ -28,7 +28,8 @@ registers the entries from ``group_x`` fails all 11 bench runs on the new assert
 Release 1.2's shift SDC added R14 after the release. Revision 1 (plan, Revision 1) was reviewed in one
 round, before its RTL, against its specification and plan and the release RTL that it builds on, which
 added E1 to E11. Its RTL then failed the new ``framing`` run on E1's case, which changed the fix of E1.
-Three faults of release 1.3 found after its sign-off added F1 to F3, which release 1.4 mends.
+Three faults of release 1.3 found after its sign-off added F1 to F3, which release 1.4 mends. A fault of
+release 1.4's clock tree added F4, which release 1.5 mends.
 
 .. list-table::
    :header-rows: 1
@@ -276,3 +277,14 @@ Three faults of release 1.3 found after its sign-off added F1 to F3, which relea
      - Revision 1 is in ``rtl/``, so the RTL run covers it; the netlist run is in CI and in ``make
        signoff``.
      - ``make reset-xstate``, ``make reset-xstate-netlist``, ``make test-reset-xstate``
+   * - F4
+     - The tree step moved a flop that the builder had hung on a branch net, beside the leaf buffers that the
+       net feeds, only when its clock pin had over 45 ps of slew. Release 1.4 kept two such flops
+       (``u_seq.group_x[2]``, ``u_pix_out.storage[6][11]``, 39.3 and 38.8 ps), clocked one buffer level
+       ahead of the rest, which set the skew at the flops: 96.6 ps at SS at the tree step.
+     - minor
+     - The tree step moves every flop on a clock net that also feeds a buffer below the nearest buffer
+       there that clocks flops, whatever its slew, and stops if one stays (``cts_post.tcl``).
+     - ``make clock-report`` names every flop but a port register beside a buffer of the tree (both on
+       release 1.4's tree); ``make test-clock-report`` lifts one flop onto its branch net and requires it
+       named; release 1.5

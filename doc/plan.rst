@@ -290,16 +290,16 @@ buffers 56 um from the net above them), and only a buffer fed below the output g
 path from ``frame_tvalid`` to them about 40 ps of useful skew, which this takes back, so that path must
 close in its logic.
 
-Flops on branch nets. The builder can hang a flop on a branch net between the leaf buffers that the net
-feeds. In release 1.2's first run it put ``u_pix_out.storage[15][57]`` on ``clknet_5_20_0_output_clk``,
-44 um from its driver, with ten leaf buffers and a dummy load: 73.0 ps of slew at the tree step and 71.8
-ps at TT after routing, against sign-off's 60 ps, while no other flop had more than 33 ps. Before the
-port registers are balanced, ``cts_post.tcl`` moves a flop whose clock pin is over 45 ps at the tree
-step to the output of the nearest buffer that its net feeds, one buffer later, as its neighbours are.
+Flops on branch nets. The builder can hang a flop on a branch net, beside the buffers that the net feeds,
+so that the flop is clocked one buffer level (about 27 ps at SS) ahead of its neighbours, which widens the
+skew by as much. Before the port registers are balanced, ``cts_post.tcl`` moves every flop on a clock net
+that also feeds a buffer, whatever its slew, to the output of the nearest buffer on that net whose output
+clocks flops, one buffer later, as its neighbours are, and stops (FLW-0922) if one stays. The balancing's
+lifts of port registers onto the net above their leaf buffer come after this and stay.
 
 ``make clock-report CLOCK_ODB=...`` reports insertion, skew, each SRAM's lead, the port registers'
-arrivals against the flop mean with the count outside 5% of the period, and the hold buffers of a
-database at SS and FF.
+arrivals against the flop mean with the count outside 5% of the period, every flop other than a port
+register that sits beside a buffer of the tree, and the hold buffers of a database at SS and FF.
 
 Repair and ECO
 --------------

@@ -106,15 +106,20 @@ foreach clock {clk cfg_clk} {
         continue
     }
     set times {}
+    set ordered {}
     foreach pin [dict get $clock_pins $clock] {
         set time [clock_arrival $pin $clock max]
         dict set flop_arrival [get_full_name $pin] $time
         lappend times $time
+        lappend ordered [list $time [string map {\\ {}} [get_full_name [$pin instance]]]]
     }
     set earliest [tcl::mathfunc::min {*}$times]
     set latest [tcl::mathfunc::max {*}$times]
     puts [format "%-8s %6d flops, insertion %s / %s / %s ps (min / mean / max), skew %s ps" \
         $clock [llength $times] [ps $earliest] [ps [mean $times]] [ps $latest] [ps [expr {$latest - $earliest}]]]
+    set ordered [lsort -real -index 0 $ordered]
+    puts "         earliest: [join [lmap entry [lrange $ordered 0 2] {format {%s %s ps} [lindex $entry 1] [ps [lindex $entry 0]]}] {, }]"
+    puts "         latest:   [join [lmap entry [lreverse [lrange $ordered end-2 end]] {format {%s %s ps} [lindex $entry 1] [ps [lindex $entry 0]]}] {, }]"
 }
 if {[dict exists $clock_pins ""]} {
     error_line "[llength [dict get $clock_pins {}]] flops have no propagated clock arrival"
