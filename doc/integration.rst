@@ -4,7 +4,7 @@ Fuyang-FXE integration
 ``fxe`` is one flat ASAP7 block with eight fakeram_256x128 and two fakeregfile_128x64 macros inside an
 L-shaped outline. It runs on ``clk`` at 1.125 GHz (889 ps) and takes its configuration on ``cfg_clk`` at
 200 MHz. The northeast quarter of its bounding box belongs to the compositor, and the pixel stream leaves
-on the two inner edges of that notch. What the ports do is specified in ``interface.rst``. Release 1.4 is
+on the two inner edges of that notch. What the ports do is specified in ``interface.rst``. Release 1.5 is
 signed off (SIGNOFF PASS from one clean run), and the plan's targets that sign-off does not judge and
 that it misses stand at the end of these notes.
 
@@ -209,7 +209,7 @@ does after each.
 Scan and test mode
 ------------------
 
-The block has full scan in nine chains, stitched in the layout. In release 1.4 chains 0 to 7 hold the
+The block has full scan in nine chains, stitched in the layout. In release 1.5 chains 0 to 7 hold the
 ``clk`` flops (1,644 or 1,645 each) and chain 8 the ``cfg_clk`` flops (140), 13,295 in all, as its scan
 chain report (``scan_chains.txt`` of the placement stage) gives them. No chain mixes clocks or ends on a
 synchronizer's first stage. The scan flops (SDFHx1) have only an inverted output, so a chain returns its
@@ -244,9 +244,9 @@ the cells' own layers), the supply on M8 and M9, and the wires of every other ne
 counts a spare as used where its output is read and an input comes from outside its module's ties, and
 holds the rest to the spare rules.
 
-Release 1.3 made revision 1 in this way, on 66 spares of release 1.2 (runs/release-1.3.rst). Release 1.4
-has revision 1 in its RTL and was laid out anew, so all of its spare cells are free. Its ports and pins
-are those of release 1.2, and ``ID.REVISION`` reads 1.
+Release 1.3 made revision 1 in this way, on 66 spares of release 1.2 (runs/release-1.3.rst). Releases 1.4
+and 1.5 have revision 1 in their RTL and were laid out anew, so all of their spare cells are free. Their
+ports and pins are those of release 1.2, and ``ID.REVISION`` reads 1.
 
 Views
 -----
@@ -415,62 +415,62 @@ and the SRAMs' share of the workload power rest on these views, so those figures
 Figures
 -------
 
-These figures come from release 1.4 (runs/release-1.4.rst, commit 09db2f7) and release 1.2
-(runs/release-1.2.rst, commit 10a4f4d), the last two layouts built from the RTL. Sign-off passed on both.
-Release 1.2 is revision 0, and it judged the SRAM checks without their derate.
+These figures come from release 1.5 (runs/release-1.5.rst, commit a84e6a2) and release 1.4
+(runs/release-1.4.rst, commit 09db2f7), the last two layouts. Both are revision 1 from the same RTL;
+release 1.5 differs only in the clock tree step. Sign-off passed on both.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.4
-     - release 1.2 (10a4f4d)
+     - release 1.5
+     - release 1.4 (09db2f7)
    * - setup, worst of both modes
+     - +4.5 ps at SS, +116.2 ps at TT, +159.8 ps at FF
      - +2.8 ps at SS, +111.4 ps at TT, +157.4 ps at FF
-     - +4.9 ps at SS, +127.7 ps at TT, +180.6 ps at FF
    * - hold, worst of both modes
+     - +7.2 ps at SS, +8.0 ps at TT, +2.8 ps at FF
      - +7.3 ps at SS, +8.4 ps at TT, +1.2 ps at FF
-     - +9.2 ps at SS, +7.6 ps at TT, +5.4 ps at FF
    * - SRAM inputs with the check derate, worst setup and hold (``make sram-checks``)
+     - +208.8 / +65.0 ps at SS, +380.0 / +26.9 ps at TT, +475.1 / +5.4 ps at FF
      - +202.3 / +61.1 ps at SS, +371.9 / +23.4 ps at TT, +463.9 / +2.4 ps at FF
-     - not measured
    * - views against flat timing (check-top), worst at SS and FF
+     - -20.0 / +13.7 ps and -13.3 / +8.3 ps, 1,222 and 1,226 rows
      - -20.0 / +13.7 ps and -13.3 / +8.2 ps, 1,222 and 1,226 rows
-     - -20.0 / +13.7 ps and -13.0 / +8.8 ps, 1,214 and 1,218 rows
    * - workload power (estimate)
+     - 100.2 mW, 55.7 mW of it in the macros
      - 100.1 mW, 55.7 mW of it in the macros
-     - 100.2 mW, 55.8 mW of it in the macros
    * - static IR drop (estimate)
      - 2.09%
-     - 2.11%
+     - 2.09%
    * - ``clk`` mean insertion at SS and FF, skew at the flops
+     - 428.2 ps and 255.2 ps, 67.0 ps and 67.6 ps
      - 430.3 ps and 256.7 ps, 93.1 ps and 86.0 ps
-     - 432.9 ps and 259.5 ps, 73.7 ps and 75.6 ps
    * - port registers from the flop mean at SS and FF (clock report)
+     - +33.7 ps and +38.1 ps, within 44.4 ps
      - +35.0 ps and +39.0 ps, within 44.4 ps
-     - +36.9 ps and +42.1 ps, within 44.4 ps
    * - crossbar track use, M2 to M7
+     - 23.1%, 30.5%, 22.9%, 13.4%, 8.3%, 4.2%
      - 23.1%, 30.4%, 22.7%, 13.4%, 8.5%, 4.2%
-     - 22.6%, 30.3%, 21.7%, 13.3%, 7.9%, 4.2%
    * - placed cells, SLVT share
+     - 102,741 with 1,120 spares, 6.6%
      - 102,765 with 1,120 spares, 6.6%
-     - 103,208 with 1,120 spares, 6.2%
    * - utilization over the L, routed
      - 48.2%
-     - 48.4%
+     - 48.2%
    * - spare cells, largest distance from a row point to a module
      - 1,120 free in 80 modules, 25.8 um
-     - 1,120 in 80 modules, 25.4 um
+     - 1,120 free in 80 modules, 25.8 um
 
 Open items
 ----------
 
-Sign-off passed on release 1.4. Two targets of the plan that it does not judge are missed and stand in
+Sign-off passed on release 1.5. Two targets of the plan that it does not judge are missed and stand in
 ``signoff/pending`` with their figures.
 
 - ``clk`` insertion and skew at the flops are over the plan's 400 and 60 ps at SS and 250 and 45 ps at FF
-  (release 1.4: 430.3 and 93.1 ps at SS, 256.7 and 86.0 ps at FF). The budgets of the SDC count from the
+  (release 1.5: 428.2 and 67.0 ps at SS, 255.2 and 67.6 ps at FF). The budgets of the SDC count from the
   mean arrival, which the port registers hold within 5% of the period.
-- SRAM clock leads are 32.6 to 96.4 ps at SS and -1.8 to 44.7 ps at FF in release 1.4, not 30 to 60 ps.
-  Setup and hold pass at every SRAM input with the 10% check derate (worst hold +2.4 ps at FF), and none
+- SRAM clock leads are 35.4 to 94.2 ps at SS and 0.7 to 42.9 ps at FF in release 1.5, not 30 to 60 ps.
+  Setup and hold pass at every SRAM input with the 10% check derate (worst hold +5.4 ps at FF), and none
   of the 1,392 SRAM inputs has a hold buffer.

@@ -246,7 +246,9 @@ arm. On the tree step of the main line its flops are clocked 443 to 522 ps at SS
 output FIFO's entries at the arm's top, whose leaf buffers hang 20 to a net at the end of 60 um of wire.
 Three tries have not closed it: the tree from the floorplan (release 1.0, 447.0 and 122.8 ps), the
 balancing of the direct branch and the port registers (post-1.0-signoff), and buffers of their own for
-the late leaves (runs/clock-late-leaves.rst, 85.6 ps of skew at the tree step against 78.5 ps).
+the late leaves (runs/clock-late-leaves.rst, 85.6 ps of skew at the tree step against 78.5 ps). In release 1.5, with no flop left on a branch net (below), they are 428.2 and 67.0 ps at SS and
+255.2 and 67.6 ps at FF after routing, and the latest flops are still the output FIFO's entries at the
+arm's top.
 
 SRAM lead. The macros need 55 ps of hold (derated) plus 8 ps of uncertainty, and a flop's clock-to-output
 at FF is 25 to 32 ps, so each SRAM clock leads the flops that drive its inputs by about 40 ps at every
@@ -265,8 +267,8 @@ the crossbar's window registers, whose read data then arrives earlier. The limit
 delay. The flops' tree runs at 0.60 of its SS delay at FF, a BUFx12 chain at 0.61 to 0.63, and a
 loaded BUFx2 at 0.50 to 0.53, so only a path that is mostly small delay cells could lead by the same
 amount at both corners, while the feed alone to the arm-end banks takes most of their clock path.
-The short leads at FF are paid by hold margin: in release 1.4 the worst SRAM-input hold with the 10%
-check derate is +2.4 ps at FF (``make sram-checks``), without a hold buffer at any SRAM input.
+The short leads at FF are paid by hold margin: in release 1.5 the worst SRAM-input hold with the 10%
+check derate is +5.4 ps at FF (``make sram-checks``), without a hold buffer at any SRAM input.
 
 Port registers. The port budgets count from the mean clock arrival at the registers, so every register on
 a port path must be clocked within 5% of the period (44.4 ps) of that mean at every corner. A port

@@ -225,8 +225,8 @@ high and both clocks at 100 MHz. Each ``scan_out`` must return the pattern after
 inverted when the chain has an odd number of inverting stages. Cells come from the kit's Liberty, except the
 clock gate, whose function the script writes itself. ``make test-scan-shift`` shows the check failing on
 two scan inputs of chain 3 swapped (the trace rejects it) and on one flop of chain 5 with its scan enable
-tied low (only the simulation rejects it). On the final database of release 1.4 all nine chains passed
-(1,644 or 1,645 flops on clk, 140 on cfg_clk, 13,295 in all; runs/release-1.4.rst). Verilator is two-state, so an unknown
+tied low (only the simulation rejects it). On the final database of release 1.5 all nine chains passed
+(1,644 or 1,645 flops on clk, 140 on cfg_clk, 13,295 in all; runs/release-1.5.rst). Verilator is two-state, so an unknown
 cannot show at ``scan_out``, and the run has no delays: shift timing is left to ``signoff`` in ``shift``.
 
 Gate-level simulation

@@ -22,3 +22,4 @@ release-1.2,2026-12-25,f28243c (make signoff in the clone of 660be17's clean run
 release-1.2,2026-12-25,10a4f4d (make signoff as one command from a clean clone; the release),6_final and signoff run,4.9,0.0,5.4,0,0 (routing); 0 (drc),14365,103208
 release-1.3,2026-12-25,75de231 (make eco on the release 1.2 release run's final database; eco-signoff with signoff/fxe_eco1.toml),6_final of eco1 and signoff run,4.9,0.0,3.8,0,0 (routing); 0 (drc),14365,103208
 release-1.4,2026-12-26,09db2f7 (make gds at 1a10385 and make signoff at 09db2f7 in one clean clone; the release),6_final and signoff run,2.8,0.0,1.2,0,0 (routing); 0 (drc),14302,102765
+release-1.5,2026-12-26,a84e6a2 (make gds at 32f35b6 and make signoff at a84e6a2 in one clean clone; the release),6_final and signoff run,4.5,0.0,2.8,0,0 (routing); 0 (drc),14298,102741

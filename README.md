@@ -6,7 +6,7 @@ hole filler, a bilinear vector interpolator, a gather crossbar over eight line-b
 bilinear RGB lanes. It is hardened as one flat ASAP7 block at 1.125 GHz with ten SRAM macros, in an
 L-shaped outline whose northeast quarter belongs to the compositor.
 
-<img src="runs/release-1.4-route.png" alt="routed block" width="320">
+<img src="runs/release-1.5-route.png" alt="routed block" width="320">
 
 The specification is [doc/interface.rst](doc/interface.rst), the implementation plan with its floorplan,
 clock tree and RTL freeze is [doc/plan.rst](doc/plan.rst), the review of the plan is
@@ -14,27 +14,33 @@ clock tree and RTL freeze is [doc/plan.rst](doc/plan.rst), the review of the pla
 and the notes for the SoC integrator are [doc/integration.rst](doc/integration.rst). Runs and their records
 are in [runs/](runs/).
 
-## Status: release 1.4 signed off from one clean run
+## Status: release 1.5 signed off from one clean run
 
-Release 1.4 is revision 1 of the block (the framing check of doc/interface.rst, `STATUS.FRAMING_ERROR`,
-`ID.REVISION` 1) built from `rtl/` in one new layout (runs/release-1.4.rst). One `make signoff
+Release 1.5 is revision 1 of the block (the framing check of doc/interface.rst, `STATUS.FRAMING_ERROR`,
+`ID.REVISION` 1) built from `rtl/` in one new layout (runs/release-1.5.rst). One `make signoff
 NUM_CORES=8 SIGNOFF_CORES=10` on a clean clone with an empty build folder built it to GDS and gave
 **SIGNOFF PASS with 28 checks passed**: setup and hold met in both modes at SS, TT and FF, no slew,
-capacitance or fanout miss, 0 DRC and 0 router violations. The clone built the layout at 1a10385 and
-ran sign-off and the own checks at 09db2f7, which changes no input of the flow. Release 1.4 mends three
-faults of release 1.3 (doc/design_review.rst, F1 to F3):
+capacitance or fanout miss, 0 DRC and 0 router violations. The clone built the layout at 32f35b6 and
+ran sign-off and the own checks at a84e6a2, which changes no input of the flow.
+
+Release 1.5 has release 1.4's RTL and one change in the clock tree step (doc/design_review.rst, F4): the
+step moves every flop that the tree builder hangs on a clock net beside a buffer below the nearest buffer
+there that clocks flops, whatever its slew, and `make clock-report` names any flop left so. Release 1.4
+kept two such flops, clocked one buffer level ahead of the rest; without them the skew at the `clk`
+flops is 67.0 ps at SS and 67.6 ps at FF (93.1 and 86.0 ps in release 1.4), still over the plan's 60 and
+45 ps. Release 1.4 mended three faults of release 1.3 (F1 to F3), which release 1.5 keeps:
 
 - After a configuration reset, `STATUS` and `FRAMES` took a status word frozen since the reset began
-  (`rtl/fxe_cdc.sv`). The first status request after the reset is now acknowledged without a capture. The
-  new group of the `reset_config` run fails on the old RTL with three stale words and passes now.
-- The SDC now derates the SRAMs' setup and hold checks by 10% (`-cell_check`), as the plan counts. `make
-  sram-checks` on the release database: worst SRAM-input setup +202.3 / +371.9 / +463.9 ps and hold
-  +61.1 / +23.4 / +2.4 ps at SS / TT / FF, all met with the derate; `make test-sram-checks` rejects the
+  (`rtl/fxe_cdc.sv`). The first status request after the reset is acknowledged without a capture. The
+  `reset_config` run's group for it fails on the old RTL with three stale words and passes now.
+- The SDC derates the SRAMs' setup and hold checks by 10% (`-cell_check`), as the plan counts. `make
+  sram-checks` on the release database: worst SRAM-input setup +208.8 / +380.0 / +475.1 ps and hold
+  +65.0 / +26.9 / +5.4 ps at SS / TT / FF, all met with the derate; `make test-sram-checks` rejects the
   SDC without it.
-- The four-state reset simulation now runs on revision 1: `make reset-xstate` on the RTL and `make
+- The four-state reset simulation runs on revision 1: `make reset-xstate` on the RTL and `make
   reset-xstate-netlist` on the release's synthesized netlist both gave `RESET XSTATE PASS` (no control
-  output unknown after reset, 2,773 `clk` and 491 `cfg_clk` cycles sampled, 512 of 512 pixel beats), and
-  `make test-reset-xstate` rejects the `pix_tvalid` register without reset. CI runs all three.
+  output unknown after reset, 2,773 `clk` and 491 `cfg_clk` cycles sampled, 512 of 512 pixel beats),
+  and `make test-reset-xstate` rejects the `pix_tvalid` register without reset. CI runs all three.
 
 The project's own checks passed on the release database (layout with the crossbar track report, spare
 cells, timed registers in both modes, ECO stage and routing audit bad cases, SRAM inputs, floorplan,
@@ -67,8 +73,9 @@ Changes after release 1.0 (doc/plan.rst):
 | revision 1 (framing check) in `rtl/`, built from the RTL in place of release 1.3's spare-cell change | release 1.4 | 95,883 cells synthesized (96,618 for revision 0), setup at SS +2.8 ps (release 1.2: +4.9 ps) |
 | the first status request after a configuration reset acknowledged without a capture (F1, 1a10385) | release 1.4 | the new `reset_config` group: 3 stale words without the change, 0 with it |
 | SRAM setup and hold checks derated 10% in both modes (F2, 1a10385) | release 1.4 | worst SRAM-input hold +2.4 ps at FF with the derate, 5.0 ps less than without it |
+| every flop on a clock net beside a buffer moved below a buffer in the tree step, whatever its slew (F4, 32f35b6) | release 1.5 | `clk` skew at the flops 93.1 to 67.0 ps at SS and 86.0 to 67.6 ps at FF; worst flop clock slew at the tree step 39.3 to 29.2 ps |
 
-Every figure below comes from run release-1.4 (runs/release-1.4.rst). Figures that rest on the
+Every figure below comes from run release-1.5 (runs/release-1.5.rst). Figures that rest on the
 typical-only SRAM views are estimates.
 
 | target | limit | measured | status |
@@ -77,21 +84,21 @@ typical-only SRAM views are estimates.
 | cycles per strip line (workload, 256 lines) | at most 40 | 36.21 | met |
 | line and branch coverage | 90% each | 100% and 100%, five points excluded with reasons | met |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20; 18 of 18 of the framing logic (doc/verification.rst) | met |
-| setup, both modes, every corner | 0 | +2.8 ps at SS in func; +111.4 ps TT, +157.4 ps FF; +280.3 ps in shift | met |
-| hold, both modes, every corner | 0 | +7.3 ps at SS, +8.4 ps at TT, +1.2 ps at FF | met |
-| setup and hold at the SRAM inputs, SRAM checks derated 10% (make sram-checks) | 0 | setup +202.3 / +371.9 / +463.9 ps, hold +61.1 / +23.4 / +2.4 ps at SS / TT / FF | met |
+| setup, both modes, every corner | 0 | +4.5 ps at SS in func; +116.2 ps TT, +159.8 ps FF; +279.8 ps in shift | met |
+| hold, both modes, every corner | 0 | +7.2 ps at SS, +8.0 ps at TT, +2.8 ps at FF | met |
+| setup and hold at the SRAM inputs, SRAM checks derated 10% (make sram-checks) | 0 | setup +208.8 / +380.0 / +475.1 ps, hold +65.0 / +26.9 / +5.4 ps at SS / TT / FF | met |
 | slew | Liberty's 320 ps | no pin over | met |
-| port registers against the mean arrival | 5% of the period (44.4 ps) | 35.0 ps at SS, 39.0 ps at FF | met |
+| port registers against the mean arrival | 5% of the period (44.4 ps) | 33.7 ps at SS, 38.1 ps at FF | met |
 | netlist matches the RTL (rtl) | every register | 7 of 7 items | met |
 | equivalence, DRC, LVS, routing | kit deck, no error beyond a stock block's | passed, 0 DRC and 0 router violations | met |
 | die area (outline) | at most 75,846 um2 | 75,845 um2, 275.40 um box with the NE quarter left out | met |
-| placed cells | 100,000 planned | 102,765 with 1,120 spares | met (size check) |
+| placed cells | 100,000 planned | 102,741 with 1,120 spares | met (size check) |
 | utilization over the L | 46% at the start | 46.1% at the start, 48.2% routed | met |
 | SLVT share | at most 28% of cells | 6.6% | met |
-| workload power (estimate) | | 100.1 mW | |
+| workload power (estimate) | | 100.2 mW | |
 | static IR drop per rail (estimate) | 3% | 2.09% | met |
-| clock insertion and skew at the flops | 400 and 60 ps at SS, 250 and 45 ps at FF (doc/plan.rst) | 430.3 and 93.1 ps at SS, 256.7 and 86.0 ps at FF | missed after three tries |
-| SRAM clock lead | 30 to 60 ps at SS and FF | 32.6 to 96.4 ps at SS, -1.8 to 44.7 ps at FF | missed after three tries |
+| clock insertion and skew at the flops | 400 and 60 ps at SS, 250 and 45 ps at FF (doc/plan.rst) | 428.2 and 67.0 ps at SS, 255.2 and 67.6 ps at FF | missed after three tries |
+| SRAM clock lead | 30 to 60 ps at SS and FF | 35.4 to 94.2 ps at SS, 0.7 to 42.9 ps at FF | missed after three tries |
 | scan chains | 8 on clk, 1 on cfg_clk | 8 x 1,644-1,645 and 140 (13,295 flops), all shift | met |
 | spare cells (doc/plan.rst) | about 1% of the cells, a module within 30 um of every row point | 1,120 cells (1.09%) in 80 modules, all free, 25.8 um at most | met |
 | control outputs known after reset (four-state) | no X | passed on revision 1's RTL and on the release's synthesized netlist | met |
@@ -104,12 +111,12 @@ below the output gate, whose far leaves at the top of the northwest arm come out
 ### Crossbar track use
 
 Signal wire against free track length over the crossbar region (the elbow and both stage-1 areas, 15,662
-um2) of the final database, from `make check-layout` in run release-1.4. Global route had no overflow.
+um2) of the final database, from `make check-layout` in run release-1.5. Global route had no overflow.
 
 | layer | M2 | M3 | M4 | M5 | M6 | M7 |
 |---|---|---|---|---|---|---|
-| share of free tracks | 23.1% | 30.4% | 22.7% | 13.4% | 8.5% | 4.2% |
-| global route use | 66.7% | 58.1% | 45.9% | 42.1% | 47.5% | 40.5% |
+| share of free tracks | 23.1% | 30.5% | 22.9% | 13.4% | 8.3% | 4.2% |
+| global route use | 66.7% | 58.2% | 46.0% | 42.2% | 47.3% | 40.5% |
 
 ## Tools
 
@@ -144,8 +151,9 @@ with the ASAP7 platform, Yosys with `read_slang`, OpenROAD, KLayout, Verilator, 
 | 1.2 | 10a4f4d | [runs/release-1.2.rst](runs/release-1.2.rst) | SIGNOFF PASS, and `signoff run --release` on its build SIGNOFF PASS |
 | 1.3 | 58a5d96 | [runs/release-1.3.rst](runs/release-1.3.rst) | SIGNOFF PASS and `--release` SIGNOFF PASS (signoff/fxe_eco1.toml) on `make eco` from release 1.2's release build; the one-command run from a clean checkout has not run |
 | 1.4 | 09db2f7 | [runs/release-1.4.rst](runs/release-1.4.rst) | SIGNOFF PASS from `make signoff` on a clean clone (layout built at 1a10385, which has the same flow inputs), and `--release` on its build SIGNOFF PASS |
+| 1.5 | a84e6a2 | [runs/release-1.5.rst](runs/release-1.5.rst) | SIGNOFF PASS from `make signoff` on a clean clone (layout built at 32f35b6, which has the same flow inputs), and `--release` on its build SIGNOFF PASS |
 
 A release is the commit that its run built. It stays buildable from that commit, for example
-`git checkout 09db2f7 && make signoff` (about 3.5 hours on 8 cores, with about 40 GB of memory at
+`git checkout a84e6a2 && make signoff` (about 3 hours on 8 cores, with about 40 GB of memory at
 detailed routing). Release 1.3 is the exception: it is `make eco` at 58a5d96 on release 1.2's final
 database. `make views` then writes its hand-off views.
