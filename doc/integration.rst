@@ -5,8 +5,8 @@ Fuyang-FXE integration
 L-shaped outline. It runs on ``clk`` at 1.125 GHz (889 ps) and takes its configuration on ``cfg_clk`` at
 200 MHz. The northeast quarter of its bounding box belongs to the compositor, and the pixel stream leaves
 on the two inner edges of that notch. What the ports do is specified in ``interface.rst``. Release 1.5 is
-signed off (SIGNOFF PASS from one clean run), and the plan's targets that sign-off does not judge and
-that it misses stand at the end of these notes.
+not signed off. ``signoff`` passes on it (SIGNOFF PASS from one clean run), and the plan's targets that
+it does not judge and that it misses stand at the end of these notes.
 
 Outline and pins
 ----------------

@@ -14,14 +14,16 @@ clock tree and RTL freeze is [doc/plan.rst](doc/plan.rst), the review of the pla
 and the notes for the SoC integrator are [doc/integration.rst](doc/integration.rst). Runs and their records
 are in [runs/](runs/).
 
-## Status: release 1.5 signed off from one clean run
+## Status: release 1.5, not signed off
 
 Release 1.5 is revision 1 of the block (the framing check of doc/interface.rst, `STATUS.FRAMING_ERROR`,
 `ID.REVISION` 1) built from `rtl/` in one new layout (runs/release-1.5.rst). One `make signoff
 NUM_CORES=8 SIGNOFF_CORES=10` on a clean clone with an empty build folder built it to GDS and gave
 **SIGNOFF PASS with 28 checks passed**: setup and hold met in both modes at SS, TT and FF, no slew,
-capacitance or fanout miss, 0 DRC and 0 router violations. The clone built the layout at 32f35b6 and
-ran sign-off and the own checks at a84e6a2, which changes no input of the flow.
+capacitance or fanout miss, 0 DRC and 0 router violations. It is not signed off, because the clock
+report misses the SRAM clock lead and the clock tree's insertion and skew, which stand in
+[signoff/pending](signoff/pending). The clone built the layout at 32f35b6 and ran sign-off and the own
+checks at a84e6a2, which changes no input of the flow.
 
 Release 1.5 has release 1.4's RTL and one change in the clock tree step (doc/design_review.rst, F4): the
 step moves every flop that the tree builder hangs on a clock net beside a buffer below the nearest buffer
