@@ -11,9 +11,9 @@ A first start on a clean clone of 5ea0f39 was stopped in synthesis, three minute
 pending change of 1858955 (the ``fxe:slack`` row, which would have failed its check once hold passed).
 
 The verdict is SIGNOFF PASS: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and record had
-nothing to judge. The block is signed off on this database, built from commit 1858955. Two targets of the plan that
-sign-off does not judge, the SRAM clock lead and the clock tree's insertion and skew, are still missed
-(below).
+nothing to judge. The database was built from commit 1858955. The block is not signed off on it: two
+targets of the plan that ``signoff`` does not judge, the SRAM clock lead and the clock tree's insertion
+and skew, are missed (below).
 
 Flow
 ----
